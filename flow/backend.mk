@@ -79,3 +79,11 @@ scan_shift: $(PNR_DIR)/10_final.v
 # the same check on a netlist with chain 5 cut must fail
 scan_shift_bad: $(PNR_DIR)/10_final.v
 	! SCAN_BUILD=build/scan_bad tests/scan/run.sh $< $(SCAN_CHAIN_FILE) 5
+
+
+# IR feed points on the M9 straps, for the sign-off configuration
+.PHONY: power_sources
+power_sources: $(PNR_DIR)/3_pdn.odb
+	STAGE_INPUT=$< SOURCES_OUT=signoff/$(DESIGN).power.toml $(RUN_OPENROAD) $(SCRIPTS)/power_sources.tcl \
+	  > $(PNR_DIR)/logs/power_sources.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/power_sources.log; exit 1; }
+	@grep '^power_sources:' $(PNR_DIR)/logs/power_sources.log

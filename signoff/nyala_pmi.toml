@@ -1,4 +1,4 @@
-include = "signoff/nyala_pmi.limits.toml"
+include = ["signoff/nyala_pmi.limits.toml", "signoff/nyala_pmi.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -29,3 +29,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are inserted after synthesis; the functional mode holds scan_en at 0"
+
+# crossings between clk and pclk (specification, Clocks, resets and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.done_ack", "u_apb_regs.enable", "u_apb_regs.snap_ack", "u_sequencer.done_req", "u_sequencer.snap_req"]
+reason = "ENABLE and the four-phase request and acknowledge levels of the snapshot and done handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.done_err"]
+to = ["u_apb_regs.irq_status", "u_apb_regs.status_error"]
+reason = "the report's error flag, held with the done request and taken on the APB side only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snap_data"]
+reason = "the configuration holding register, which changes only while no snapshot request is high and is sampled by the core once the synchronized acknowledge rises"

@@ -24,7 +24,7 @@ check() {
 
 check model python3 model/check_model.py
 check fourstate bash tests/fourstate/run.sh
-check signoff_function signoff run signoff/nyala_pmi.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+check signoff_function signoff run signoff/nyala_pmi.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 check flow_place make detail_place
 check signoff_early signoff run signoff/nyala_pmi.toml --early build/pnr/6_detail_place.odb
 check floorplan make check_floorplan

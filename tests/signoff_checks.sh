@@ -1,9 +1,11 @@
 #!/bin/bash
 # the project's own sign-off checks on the final database; each runs, the last line counts them
+# Each check also runs once on a bad input, where it must fail.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
-final=build/pnr/10_final.odb
+pnr=${PNR_DIR:-build/pnr}
+final=$pnr/10_final.odb
 spef=$(ls build/signoff/nyala_pmi/parasitics/*ss*.spef build/signoff/nyala_pmi/parasitics/*SS*.spef 2>/dev/null | head -n 1)
 passed=0
 failed=0
@@ -21,16 +23,42 @@ check() {
   fi
 }
 
+# the same check on a bad input must fail
+check_bad() {
+  local name=$1
+  shift
+  if "$@" > "build/checks/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    tail -n 20 "build/checks/$name.log"
+    echo "FAIL $name: passed on a bad input"
+  else
+    passed=$((passed + 1))
+    echo "PASS $name: failed on a bad input"
+  fi
+}
+
 check fourstate tests/fourstate/run.sh
-check scan_shift make scan_shift
-check scan_shift_bad make scan_shift_bad
+check_bad fourstate_bad env FOURSTATE_BUILD=build/checks/fourstate_bad tests/fourstate/run.sh +rst_cycles=0
+
+check scan_shift make PNR_DIR=$pnr scan_shift
+check scan_shift_bad make PNR_DIR=$pnr scan_shift_bad
+
 check floorplan env STAGE_INPUT=$final openroad -no_init -exit tests/floorplan/check_floorplan.tcl
+check damage env STAGE_INPUT=$final DAMAGED=build/checks/damaged.odb openroad -no_init -exit tests/floorplan/damage.tcl
+check_bad floorplan_bad env STAGE_INPUT=build/checks/damaged.odb openroad -no_init -exit tests/floorplan/check_floorplan.tcl
+
 check vt env STAGE_INPUT=$final openroad -no_init -exit tests/vt/check_vt.tcl
+check_bad vt_bad env STAGE_INPUT=$final SLVT_MAX=0.5 openroad -no_init -exit tests/vt/check_vt.tcl
+
+# at SS on the sign-off run's extracted parasitics, which must be there
 if [ -n "$spef" ]; then
   check clock env STAGE_INPUT=$final SPEF=$spef openroad -no_init -exit tests/clock/check_clock.tcl
 else
-  check clock env STAGE_INPUT=$final openroad -no_init -exit tests/clock/check_clock.tcl
+  failed=$((failed + 1))
+  echo "FAIL clock: no SS parasitics from the sign-off run under build/signoff/nyala_pmi/parasitics"
 fi
+# the placed database, whose clocks have no tree yet
+check_bad clock_bad env STAGE_INPUT=$pnr/6_detail_place.odb openroad -no_init -exit tests/clock/check_clock.tcl
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
