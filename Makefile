@@ -34,7 +34,8 @@ ci:
 # synthesis
 
 SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/results/asap7/$(DESIGN)/base/1_2_yosys.v
+SYNTH_RESULT := $(SYNTH_DIR)/results/asap7/$(DESIGN)/base/1_2_yosys.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # the floorplan reads this netlist; another may be named on the command line
 NETLIST ?= $(SYNTH_NETLIST)
 RTL_FILES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -58,9 +59,18 @@ FORCE:
 $(SYNTH_DIR)/synth.md5: FORCE
 	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) flow/synth/config.mk)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.md5
+$(SYNTH_RESULT): $(SYNTH_DIR)/synth.md5
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+# Yosys names each source in the netlist's src attributes by its path from
+# the flow's folder, so the same RTL gave a different netlist text in another
+# checkout and restarted the back end. The copy that the floorplan reads names
+# them from the project's root.
+SOURCE_PREFIX := $(shell $(PYTHON_EXE) -c "import os; print(os.path.relpath('$(CURDIR)', '$(FLOW_HOME)'))")
+$(SYNTH_NETLIST): $(SYNTH_RESULT)
+	sed 's#(\* src = "$(SOURCE_PREFIX)/#(* src = "#' $< > $@.tmp
+	mv $@.tmp $@
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)

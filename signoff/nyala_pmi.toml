@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/synth/results/asap7/nyala_pmi/base/1_2_yosys.v"
+synth = "build/synth/nyala_pmi.v"
 odb = "build/pnr/10_final.odb"
 gds = "build/pnr/10_final.gds"
 
