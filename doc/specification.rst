@@ -553,8 +553,27 @@ of 0.4 W x 0.5 H where the channel estimator sits. The core area of the L
 is ``W H - 0.2 W H = 0.8 W H = 1.6 H^2``. At a utilization of 52% over the
 L, with standard-cell area ``A_c`` after scan replacement and the macro
 area ``A_m`` of 7,370 um2 (five 16.72 x 84.0 macros and one 8.36 x 42.0),
-``H = sqrt((A_c + A_m) / (0.52 x 1.6))``. The outline is fixed from the
-synthesized area at RTL freeze; the figures in use are in the README.
+``H = sqrt((A_c + A_m) / (0.52 x 1.6))``, rounded up to a whole number of
+row pairs (0.54 um). The core is set 0.54 um inside the die on every side.
+
+The outline was fixed at RTL freeze from the synthesis of commit 0b40c28:
+
+==============================================  ==============
+quantity                                        value
+==============================================  ==============
+standard cells as synthesized                   15,943.3 um2
+added by scan replacement (12,209 flops)        890.0 um2
+``A_c``                                         16,833.4 um2
+``A_m``                                         7,373.5 um2
+``(A_c + A_m) / 0.52``                          46,551.7 um2
+``H``, exact                                    170.57 um
+``H``, in row pairs                             170.64 um
+``W``                                           341.28 um
+notch                                           136.51 x 85.32 um
+L core area                                     46,588.8 um2
+utilization at the start of placement           52.0%
+die                                             342.36 x 171.72 um
+==============================================  ==============
 
 The five 256x128 macros stand upright on the south edge of the west part,
 where the full height leaves room for their 84 um. From the west edge:
