@@ -11,12 +11,21 @@ $(eval $(call stage,7_cts_setup,$(PNR_DIR)/6_detail_place.odb,$(SCRIPTS)/cts.tcl
 $(eval $(call stage,7_cts,$(PNR_DIR)/7_cts_setup.odb,$(SCRIPTS)/cts_hold.tcl,$(BACKEND)))
 $(eval $(call stage,8_global_route,$(PNR_DIR)/7_cts.odb,$(SCRIPTS)/global_route.tcl,$(BACKEND)))
 $(eval $(call stage,9_detail_route,$(PNR_DIR)/8_global_route.odb,$(SCRIPTS)/detail_route.tcl,$(BACKEND)))
-$(eval $(call stage,10_final,$(PNR_DIR)/9_detail_route.odb,$(SCRIPTS)/finish.tcl,$(BACKEND)))
+$(eval $(call stage,9_eco,$(PNR_DIR)/9_detail_route.odb,$(SCRIPTS)/eco.tcl,$(BACKEND) $(PNR_DIR)/9_detail_route.spef))
+$(eval $(call stage,10_final,$(PNR_DIR)/9_eco.odb,$(SCRIPTS)/finish.tcl,$(BACKEND)))
 
-.PHONY: cts global_route detail_route final
+# parasitics of the routed database for the ECO, from a session of its own
+$(PNR_DIR)/9_detail_route.spef: $(PNR_DIR)/9_detail_route.odb $(SCRIPTS)/extract.tcl
+	STAGE_INPUT=$< SPEF_OUT=$@.tmp $(RUN_OPENROAD) $(SCRIPTS)/extract.tcl > $(PNR_DIR)/logs/9_extract.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/9_extract.log; exit 1; }
+	mv $@.tmp $@
+	@tail -n 1 $(PNR_DIR)/logs/9_extract.log
+
+.PHONY: cts global_route detail_route eco final
 cts: 7_cts
 global_route: 8_global_route
 detail_route: 9_detail_route
+eco: 9_eco
 final: 10_final
 
 # the final stage writes its DEF and netlist beside the database

@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] backend.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# extracted parasitics of the routed database, at both corners
+set spef [file rootname $::env(STAGE_INPUT)].spef
+foreach scene $backend_corners {
+  read_spef -corner $scene $spef
+}
+report_stage 9_eco_start
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/9_eco_start_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/9_eco_start_hold.rpt
+
+# shift hops are timed for hold with scan_en free, as in the earlier stages
+unset_case_analysis [get_ports scan_en]
+set hold_worst [sta::worst_slack_cmd min]
+set_case_analysis 0 [get_ports scan_en]
+set setup_worst [sta::worst_slack_cmd max]
+if {$setup_worst >= 0 && $hold_worst >= 0} {
+  puts "eco: nothing to repair"
+  report_stage 9_eco
+  return
+}
+
+# cells and pin counts before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Buffer removal would merge two routed nets into one, so the repair only
+# resizes and adds cells, and the added cells are legalized around the rest.
+global_route -start_incremental
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
+set_dont_use $slvt_cells
+cap_slvt $slvt_limit
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# every net with a new, moved or resized pin is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] == [llength [$net getITerms]])} continue
+  dict set touched $name $net
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/9_eco_antennas.rpt
+
+set violations 0
+if {[file exists $reports/9_eco_drc.rpt]} {
+  set channel [open $reports/9_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "eco: $violations violations left"
+
+estimate_parasitics -global_routing
+report_stage 9_eco
