@@ -10,3 +10,4 @@ place_0b40c28,0b40c28,6_detail_place,-0.047,-4.315,,0 (trial route),,17075
 cts_single_corner_setup,a442188,7_cts (second placement copy),-0.195,-154.968,0.010,,,18714.3
 cts_r2,a442188,7_cts,-0.004,-0.049,-0.042,,,18244.5
 cts_r2_global_route,a442188,8_global_route,-0.007,-0.208,0.010,0,,18343.6
+route_r2_first,fe5437e,9_detail_route stopped after the first pass (DRT-0206),,,,0,18552 after pass 0,
