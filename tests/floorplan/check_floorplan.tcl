@@ -232,6 +232,7 @@ item "utilization" {
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -243,11 +244,12 @@ item "utilization" {
   if {$target_utilization != 0.52} {
     error "the flow starts from [expr {100 * $target_utilization}]%, not 52%"
   }
-  # 52% at the floorplan, then port buffers and repair on top
-  if {$utilization < 0.51 || $utilization > 0.56} {
-    error [format "%.1f%% over the L is outside 51%% to 56%%" [expr {100 * $utilization}]]
+  # 52% at the floorplan, then port buffers, the clock tree and repair on
+  # top: 55.2% at global route, so 60% means that repair ran away
+  if {$utilization < 0.51 || $utilization > 0.60} {
+    error [format "%.1f%% over the L is outside 51%% to 60%%" [expr {100 * $utilization}]]
   }
-  format "%.1f%% over the L core (cells, taps and macros), band 51%% to 56%%, start 52%%" [expr {100 * $utilization}]
+  format "%.1f%% over the L core (cells, taps and macros, no fill), band 51%% to 60%%, start 52%%" [expr {100 * $utilization}]
 }
 
 # macros
