@@ -42,5 +42,8 @@ for cell in final.each_cell():
 if errors:
     sys.exit(1)
 
-final.write(out_gds)
+# the output goes to a temporary name first, so the format is named
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+final.write(out_gds, save_options)
 print(f"stream_gds: {out_gds}, {sum(1 for _ in final.each_cell()) - 1} cells under {design}")
