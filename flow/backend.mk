@@ -101,3 +101,9 @@ power_sources: $(PNR_DIR)/3_pdn.odb
 	STAGE_INPUT=$< SOURCES_OUT=signoff/$(DESIGN).power.toml $(RUN_OPENROAD) $(SCRIPTS)/power_sources.tcl \
 	  > $(PNR_DIR)/logs/power_sources.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/power_sources.log; exit 1; }
 	@grep '^power_sources:' $(PNR_DIR)/logs/power_sources.log
+
+
+# routed layout picture, from the GDS
+.PHONY: routed_image
+routed_image: $(PNR_DIR)/10_final.gds $(SCRIPTS)/routed_image.py
+	$(PYTHON_EXE) $(SCRIPTS)/routed_image.py $< runs/routed.png
