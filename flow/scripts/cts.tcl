@@ -26,10 +26,215 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
+# clk root buffer beside the pin
+# The constraints drive clk with a BUFx2, which took 70 to 80 ps and a 175 ps
+# slew into the root wires. A BUFx24 at the pin carries them instead.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
+set clock_root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_root_buffer]
+set clock_root [odb::dbNet_create $block clock_root]
+$clock_root setSigType CLOCK
+$clock_root_buffer setLocation \
+  [expr {min(max([$pin_box xCenter], [$core_box xMin]), [$core_box xMax] - 5 * $dbu)}] \
+  [expr {min(max([$pin_box yCenter], [$core_box yMin]), [$core_box yMax] - 5 * $dbu)}]
+$clock_root_buffer setPlacementStatus PLACED
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clock_root
+}
+[$clock_root_buffer findITerm A] connect $clock_net
+[$clock_root_buffer findITerm Y] connect $clock_root
+
+# clk delay buffers out
+# The tree builder balances the gated branches of clk by modelled delays and
+# overshot by up to 60 ps, placing its delay buffers only on edges that the
+# tree already has. They are taken out, and the tree is balanced below by
+# measured arrivals instead.
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_*_clk [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr delay_buffers
+}
+puts "cts: $delay_buffers delay buffers of the tree builder taken out"
+estimate_parasitics -placement
+
+# measured balancing of clk
+# Nodes are the clock buffers and gates. A leaf is a node whose output drives
+# register clock pins, and each leaf is held to the mean arrival of its pins.
+# Every pass delays the highest node whose leaves are all early by at least
+# one buffer, in front of its input, and then measures again. Registers that
+# share a net with other nodes get a chain of their own.
+proc clock_tree_walk {net parent} {
+  global clock_parent clock_children clock_leaf_pins
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output eq "NULL"} continue
+      set clock_parent($inst) $parent
+      lappend clock_children($parent) $inst
+      clock_tree_walk $output $inst
+    } else {
+      lappend clock_leaf_pins($parent) $iterm
+    }
+  }
+}
+
+proc leaf_arrivals {} {
+  global clock_parent clock_children clock_leaf_pins leaf_arrival
+  foreach name {clock_parent clock_children clock_leaf_pins leaf_arrival} {
+    array unset $name
+  }
+  clock_tree_walk [[$::block findBTerm clk] getNet] ROOT
+  foreach node [array names clock_leaf_pins] {
+    set sum 0.0
+    set count 0
+    foreach iterm $clock_leaf_pins($node) {
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count} {
+      set leaf_arrival($node) [expr {$sum / $count}]
+    }
+  }
+}
+
+proc least_deficit {node target} {
+  global clock_children leaf_arrival deficit
+  set least 1e9
+  if {[info exists leaf_arrival($node)]} {
+    set least [expr {$target - $leaf_arrival($node)}]
+  }
+  if {[info exists clock_children($node)]} {
+    foreach child $clock_children($node) {
+      set least [expr {min($least, [least_deficit $child $target])}]
+    }
+  }
+  set deficit($node) $least
+  return $least
+}
+
+proc delay_chain {net count x y} {
+  global delay_chain_index delay_chains
+  lappend delay_chains [list clock_delay_$delay_chain_index clock_delay_[expr {$delay_chain_index + $count - 1}] $count]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_$delay_chain_index]
+    set output [odb::dbNet_create $::block clock_delay_net_$delay_chain_index]
+    incr delay_chain_index
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  return $net
+}
+
+proc pad_tree {node target step round} {
+  global clock_children clock_leaf_pins leaf_arrival deficit
+  set count [expr {int(floor($deficit($node) / $step + $round))}]
+  if {$node ne "ROOT" && $count > 0} {
+    set input [$node findITerm [expr {[string match ICG* [[$node getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$node getLocation] x y
+    $input connect [delay_chain $net $count $x $y]
+    return $count
+  }
+  set added 0
+  if {[info exists clock_children($node)]} {
+    foreach child $clock_children($node) {
+      incr added [pad_tree $child $target $step $round]
+    }
+    if {$node ne "ROOT" && [info exists leaf_arrival($node)]} {
+      set count [expr {int(floor(($target - $leaf_arrival($node)) / $step + $round))}]
+      if {$count > 0} {
+        set x 0
+        set y 0
+        foreach iterm $clock_leaf_pins($node) {
+          lassign [[$iterm getInst] getLocation] pin_x pin_y
+          incr x $pin_x
+          incr y $pin_y
+        }
+        set pins [llength $clock_leaf_pins($node)]
+        set net [delay_chain [[lindex $clock_leaf_pins($node) 0] getNet] $count [expr {$x / $pins}] [expr {$y / $pins}]]
+        foreach iterm $clock_leaf_pins($node) {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added $count
+      }
+    }
+  }
+  return $added
+}
+
+proc chain_step {} {
+  global delay_chains
+  set sum 0.0
+  set count 0
+  foreach chain $delay_chains {
+    lassign $chain first last buffers
+    set input [get_property [get_pins $first/A] arrival_max_rise]
+    set output [get_property [get_pins $last/Y] arrival_max_rise]
+    if {[string is double -strict $input] && [string is double -strict $output]} {
+      set sum [expr {$sum + $output - $input}]
+      incr count $buffers
+    }
+  }
+  set delay_chains {}
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# The target is the latest leaf. Three passes round down with the measured
+# buffer delay, and the last rounds up from 0.7 of a buffer.
+set delay_chain_index 0
+set delay_chains {}
+leaf_arrivals
+set balance_target 0.0
+foreach node [array names leaf_arrival] {
+  set balance_target [expr {max($balance_target, $leaf_arrival($node))}]
+}
+set balance_step 30.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  least_deficit ROOT $balance_target
+  set added [pad_tree ROOT $balance_target $balance_step [expr {$pass == 4 ? 0.3 : 0.0}]]
+  estimate_parasitics -placement
+  leaf_arrivals
+  set measured [chain_step]
+  set earliest [lindex [lsort -real [lmap node [array names leaf_arrival] {set leaf_arrival($node)}]] 0]
+  puts [format "cts: balance pass %d, %d buffers of %.1f ps, leaves from %.1f ps to a target of %.1f ps" \
+    $pass $added $measured $earliest $balance_target]
+  if {$measured > 0} {
+    set balance_step $measured
+  }
+}
+
 # SRAM clock pins back on the ungated tree
 # Each goes on the buffer output near it whose arrival is closest to the mean
-# arrival at the registers of its clock. The ungated leaves alone are delayed
-# to the deepest gated branch, well after most registers.
+# arrival at the registers of its clock.
 proc ungated_tree {net} {
   set nets {}
   set pending [list $net]
