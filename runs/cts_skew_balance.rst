@@ -76,8 +76,8 @@ pclk, clock check              158.5 to 201.3 ps,  unchanged
                                42.8 ps
 setup WNS / TNS, tree built    -182 ps / -71.4 ns  -144 ps / -42.9 ns
 hold WNS / TNS, tree built     -103 ps / -45.9 ns  -79 ps / -20.5 ns
-setup WNS / TNS, repaired      -4 ps / -0.05 ns    +4 ps / 0.0 ns
-hold WNS / TNS, repaired       -103 ps / -46.0 ns  -79 ps / -21.0 ns
+setup WNS / TNS, after repair  -4 ps / -0.05 ns    +4 ps / 0.0 ns
+hold WNS / TNS, after repair   -103 ps / -46.0 ns  -79 ps / -21.0 ns
 delay buffers on clk           100                 822 ``BUFx4`` and one
                                                    ``BUFx24``
 cells after setup repair       128,239             128,928
@@ -117,7 +117,7 @@ own delay buffers per gate from the root net            537.4 to 717.0    179.7 
 the same from a second buffer at the pin, seven groups  425.4 to 569.4    144.0    the gates arrived at 274 to 304 ps, no earlier
                                                                                    than through the tree: the wire, not the
                                                                                    buffer count, sets their arrival
-clusters of 50 sinks within 60 um, not balanced         -                 -        latest leaf below ``g_gate[3]`` 497 ps against
+clusters of 50 sinks within 60 um, read unbalanced      -                 -        latest leaf below ``g_gate[3]`` 497 ps against
                                                                                    520, but ``u_tp2_gate`` 547 against 499
 measured balancing, step assumed 20 ps                  386.2 to 572.4    186.1    a buffer is 30 to 33 ps, so it overshot by 45
                                                                                    ps; this build also took out the delay buffers
@@ -150,11 +150,34 @@ sits at the top of its branch while its enable comes from registers at the
 leaves. Setup repair closed it, but every clock gate check depends on that
 difference, and a later change of the tree moves it.
 
-Hold repair at SS and FF (the next stage) was running when this record was written.
+The hold stage (``cts_hold.tcl``, SS and FF, scan enable left free) then
+ran on the repaired database, three threads, in 1,215 s (499 s on eight
+threads in ``cts_r2``). It started from less hold to repair and ended far
+closer::
+
+    7_cts_setup: ss setup WNS 0.004 TNS 0.000 hold WNS -0.067 TNS -19.267 ns, ff setup WNS 0.260 TNS 0.000 hold WNS -0.060 TNS -46.993 ns
+    [INFO RSZ-0046] Found 6295 endpoints with hold violations.
+        final |       0 |      35 |            0 |    +3.2% | -47.772 | -286.462 | u_cophase/tp2_product[1][108]$_DFF_P_/SE
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    7_cts: ss setup WNS -0.004 TNS -0.004 hold WNS 0.012 TNS 0.000 ns, ff setup WNS 0.218 TNS 0.000 hold WNS -0.011 TNS -0.040 ns, cells 139854 (SLVT 1.6%, RVT 134), area 18377.9 um2
+
+=====================  ==========================  ==========================
+``7_cts``              ``cts_r2``                  this run
+=====================  ==========================  ==========================
+SS setup WNS / TNS     -4 ps / -0.049 ns           -4 ps / -0.004 ns
+SS hold WNS / TNS      -41 ps / -0.671 ns          +12 ps / 0.000 ns
+FF setup WNS           +236 ps                     +218 ps
+FF hold WNS / TNS      -42 ps / -1.543 ns          -11 ps / -0.040 ns
+cells, area            138,071, 18,244.5 um2       139,854, 18,377.9 um2
+=====================  ==========================  ==========================
+
+The clock check reads the same 396.5 to 531.3 ps and 134.8 ps on ``7_cts``.
+The hold repair still stops with RSZ-0064 on a few endpoints at FF, and its
+worst line names a scan enable pin (``SE``), whose hold is timed here with
+``scan_en`` left free.
 
 Not checked in this run: the routed figures (the clock check with a SPEF),
 global routing with the 822 added buffers on the clock nets, the slew at the
-tree's pins, the shift mode and the FF corner apart from the hold repair
-above. A full run must watch the clock check after routing, where the
+tree's pins, and the shift mode apart from the hold repair above. A full run must watch the clock check after routing, where the
 placement estimate of the wires no longer holds, the hold repair at both
 corners, and the clock gate enables after each repair.
