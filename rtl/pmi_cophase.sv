@@ -711,6 +711,7 @@ module pmi_cophase (
   logic       issue_second;
   logic [2:0] issue_index;
   slot_t      issue_slot;
+  logic [3:0] issue_shift;
   logic       compare_valid;
   logic       compare_second;
   logic [2:0] compare_index;
@@ -764,6 +765,7 @@ module pmi_cophase (
     issue_second    <= issue_second_next;
     issue_index     <= issue_index_next;
     issue_slot      <= current_next;
+    issue_shift     <= subband_shift({current_next.pair, issue_second_next});
     compare_second  <= compare_second_next;
     compare_index   <= compare_index_next;
     compare_last    <= compare_last_next;
@@ -817,26 +819,40 @@ module pmi_cophase (
     projection <= ram_rdata;
 
   // term pipeline: operand, product, rounding, rotation
-  function automatic logic [10:0] magnitude(input logic [3:0] m);
+  // Every A[m] is a power of two, 181 or 91 times a power of two, so a term is
+  // 16x, 181x or 91x rounded by one shift that takes in both the power of two and
+  // the subband shift.
+  localparam logic [1:0] TIMES_16  = 2'd0;
+  localparam logic [1:0] TIMES_181 = 2'd1;
+  localparam logic [1:0] TIMES_91  = 2'd2;
+
+  function automatic logic [1:0] multiple(input logic [3:0] m);
     case (m)
-      4'd0: return 11'd1024;
-      4'd1: return 11'd724;
-      4'd2: return 11'd512;
-      4'd3: return 11'd362;
-      4'd4: return 11'd256;
-      4'd5: return 11'd181;
-      4'd6: return 11'd128;
-      4'd7: return 11'd91;
-      4'd8: return 11'd64;
-      default: return 11'd0;
+      4'd1, 4'd3, 4'd5: return TIMES_181;
+      4'd7:             return TIMES_91;
+      default:          return TIMES_16;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] exponent(input logic [3:0] m);
+    case (m)
+      4'd1:    return 3'd4;
+      4'd2:    return 3'd1;
+      4'd3:    return 3'd5;
+      4'd4:    return 3'd2;
+      4'd5:    return 3'd6;
+      4'd6:    return 3'd3;
+      4'd7:    return 3'd6;
+      4'd8:    return 3'd4;
+      default: return 3'd0;
     endcase
   endfunction
 
   logic signed [16:0] operand [8];
-  logic [10:0]        operand_magnitude;
+  logic [1:0]         operand_multiple;
+  logic [3:0]         operand_shift;
   logic               operand_zero;
   logic [1:0]         operand_rotation;
-  logic [3:0]         operand_shift;
   logic [3:0]         operand_dest;
   logic               tp_clk [4];
   logic               operand_valid;
@@ -892,36 +908,102 @@ module pmi_cophase (
       operand[2*r+1] <= tp1_odd ? 17'(signed'(projection[32*r +: 16])) + 17'(signed'(projection[32*r+16 +: 16]))
                                 : 17'(signed'(projection[32*r+16 +: 16]));
     end
-    operand_magnitude <= magnitude(tp1_index);
-    operand_zero      <= tp1_zero;
-    operand_rotation  <= tp1_rotation;
-    operand_shift     <= tp1_shift;
-    operand_dest      <= tp1_dest;
+    operand_multiple <= multiple(tp1_index);
+    operand_shift    <= tp1_shift + 4'(exponent(tp1_index));
+    operand_zero     <= tp1_zero;
+    operand_rotation <= tp1_rotation;
+    operand_dest     <= tp1_dest;
   end
 
-  logic signed [27:0] tp2_product [8];
+  // Products are summed in carry-save layers and a parallel-prefix carry, since
+  // synthesis otherwise maps the sum of five rows to a ripple chain.
+  function automatic logic [24:0] csa_sum(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [24:0] csa_carry(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [24:0] add2(input logic [24:0] a, input logic [24:0] b);
+    logic [24:0] carry;
+    logic [24:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    for (int span = 1; span < 25; span = span * 2) begin
+      carry     = carry | (propagate & (carry << span));
+      propagate = propagate & (propagate << span);
+    end
+    return a ^ b ^ {carry[23:0], 1'b0};
+  endfunction
+
+  logic signed [24:0] tp2_product [8];
+  logic [24:0]        part [8][5];
+  logic [24:0]        first_sum [8];
+  logic [24:0]        first_carry [8];
+  logic [24:0]        second_sum [8];
+  logic [24:0]        second_carry [8];
+  logic [24:0]        third_sum [8];
+  logic [24:0]        third_carry [8];
+  logic [3:0]         tp2_shift;
   logic               tp2_zero;
   logic [1:0]         tp2_rotation;
-  logic [3:0]         tp2_shift;
   logic [3:0]         tp2_dest;
+
+  // 181 = 128 + 32 + 16 + 4 + 1 and 91 = 64 + 16 + 8 + 2 + 1
+  always_comb
+    for (int k = 0; k < 8; k++) begin
+      case (operand_multiple)
+        TIMES_181: begin
+          part[k][0] = 25'(operand[k]) <<< 7;
+          part[k][1] = 25'(operand[k]) <<< 5;
+          part[k][2] = 25'(operand[k]) <<< 4;
+          part[k][3] = 25'(operand[k]) <<< 2;
+          part[k][4] = 25'(operand[k]);
+        end
+        TIMES_91: begin
+          part[k][0] = 25'(operand[k]) <<< 6;
+          part[k][1] = 25'(operand[k]) <<< 4;
+          part[k][2] = 25'(operand[k]) <<< 3;
+          part[k][3] = 25'(operand[k]) <<< 1;
+          part[k][4] = 25'(operand[k]);
+        end
+        default: begin
+          part[k][0] = 25'(operand[k]) <<< 4;
+          part[k][1] = '0;
+          part[k][2] = '0;
+          part[k][3] = '0;
+          part[k][4] = '0;
+        end
+      endcase
+      first_sum[k]    = csa_sum(part[k][0], part[k][1], part[k][2]);
+      first_carry[k]  = csa_carry(part[k][0], part[k][1], part[k][2]);
+      second_sum[k]   = csa_sum(part[k][3], part[k][4], first_sum[k]);
+      second_carry[k] = csa_carry(part[k][3], part[k][4], first_sum[k]);
+      third_sum[k]    = csa_sum(first_carry[k], second_sum[k], second_carry[k]);
+      third_carry[k]  = csa_carry(first_carry[k], second_sum[k], second_carry[k]);
+    end
 
   always_ff @(posedge tp_clk[1]) begin
     for (int k = 0; k < 8; k++)
-      tp2_product[k] <= operand[k] * signed'({1'b0, operand_magnitude});
+      tp2_product[k] <= add2(third_sum[k], third_carry[k]);
+    tp2_shift    <= operand_shift;
     tp2_zero     <= operand_zero;
     tp2_rotation <= operand_rotation;
-    tp2_shift    <= operand_shift;
     tp2_dest     <= operand_dest;
   end
 
-  function automatic logic signed [12:0] round_term(input logic signed [27:0] x, input logic [3:0] shift);
-    logic signed [27:0] halved;
-    logic [27:0]        below;
+  // rounds x / 2^shift to nearest, ties away from zero
+  function automatic logic signed [12:0] round_term(input logic signed [24:0] x, input logic [3:0] shift);
+    logic signed [25:0] doubled;
+    logic signed [25:0] halved;
+    logic [25:0]        below;
     logic               up;
-    halved = x >>> (shift + 4'd5);
-    below  = x & ((28'd1 << (shift + 4'd5)) - 28'd1);
-    up     = halved[0] & (~x[27] | (|below));
-    return 13'((halved >>> 1) + 28'(up));
+    doubled = {x, 1'b0};
+    halved  = doubled >>> shift;
+    below   = doubled & ((26'd1 << shift) - 26'd1);
+    up      = halved[0] & (~x[24] | (|below));
+    return 13'((halved >>> 1) + 26'(up));
   endfunction
 
   logic signed [12:0] tp3_term [8];
@@ -1108,11 +1190,9 @@ module pmi_cophase (
   logic [10:0]  weight_b [3];
   logic [1:0]   issue_layer;
   logic [2:0]   issue_coefficient;
-  logic [4:0]   issue_subband;
   logic [127:0] issue_r [3];
   logic [10:0]  issue_weight [3];
   logic [127:0] issue_addend;
-  logic [3:0]   issue_shift;
   logic [32:0]  scaled_noise;
   logic [11:0]  fixed_weight;
   logic [11:0]  searched_weight;
@@ -1120,8 +1200,6 @@ module pmi_cophase (
 
   assign issue_layer       = issue_slot.layer;
   assign issue_coefficient = issue_slot.coefficient;
-  assign issue_subband     = {issue_slot.pair, issue_second};
-  assign issue_shift       = subband_shift(issue_subband);
   assign issue_r[0]        = issue_second ? r_b[0] : r_a[0];
   assign issue_r[1]        = issue_second ? r_b[1] : r_a[1];
   assign issue_r[2]        = issue_second ? r_b[2] : r_a[2];

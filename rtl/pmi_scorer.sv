@@ -120,8 +120,10 @@ module pmi_scorer (
     endcase
   endfunction
 
-  // Sums use a parallel-prefix carry, and products an AND array reduced in
+  // Sums use a parallel-prefix carry and products an AND array reduced in
   // carry-save layers, since synthesis otherwise maps every adder to a ripple chain.
+  localparam int ROWS = 108;
+
   function automatic logic [63:0] add2(input logic [63:0] a, input logic [63:0] b);
     logic [63:0] carry;
     logic [63:0] propagate;
@@ -150,61 +152,71 @@ module pmi_scorer (
     return add3(csa_sum(a, b, c), csa_carry(a, b, c), d);
   endfunction
 
-  function automatic logic [1:0][63:0] reduce_rows(input logic [16:0][63:0] rows);
-    logic [11:0][63:0] layer1;
-    logic [7:0][63:0]  layer2;
-    logic [5:0][63:0]  layer3;
-    logic [3:0][63:0]  layer4;
-    logic [2:0][63:0]  layer5;
-    logic [1:0][63:0]  pair;
-    for (int i = 0; i < 5; i++) begin
-      layer1[2*i]   = csa_sum(rows[3*i], rows[3*i+1], rows[3*i+2]);
-      layer1[2*i+1] = csa_carry(rows[3*i], rows[3*i+1], rows[3*i+2]);
-    end
-    layer1[10] = rows[15];
-    layer1[11] = rows[16];
-    for (int i = 0; i < 4; i++) begin
-      layer2[2*i]   = csa_sum(layer1[3*i], layer1[3*i+1], layer1[3*i+2]);
-      layer2[2*i+1] = csa_carry(layer1[3*i], layer1[3*i+1], layer1[3*i+2]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      layer3[2*i]   = csa_sum(layer2[3*i], layer2[3*i+1], layer2[3*i+2]);
-      layer3[2*i+1] = csa_carry(layer2[3*i], layer2[3*i+1], layer2[3*i+2]);
-    end
-    layer3[4] = layer2[6];
-    layer3[5] = layer2[7];
-    for (int i = 0; i < 2; i++) begin
-      layer4[2*i]   = csa_sum(layer3[3*i], layer3[3*i+1], layer3[3*i+2]);
-      layer4[2*i+1] = csa_carry(layer3[3*i], layer3[3*i+1], layer3[3*i+2]);
-    end
-    layer5[0] = csa_sum(layer4[0], layer4[1], layer4[2]);
-    layer5[1] = csa_carry(layer4[0], layer4[1], layer4[2]);
-    layer5[2] = layer4[3];
-    pair[0] = csa_sum(layer5[0], layer5[1], layer5[2]);
-    pair[1] = csa_carry(layer5[0], layer5[1], layer5[2]);
-    return pair;
-  endfunction
-
-  // x is extended to 64 bits by the caller; y has width bits, its top bit weighted
-  // negative when signed. The pair form leaves the product as a sum and a carry word.
-  function automatic logic [1:0][63:0] multiply_pair(input logic [63:0] x, input logic [15:0] y, input int width, input logic y_signed);
-    logic [16:0][63:0] rows;
-    rows = '0;
-    for (int j = 0; j < 16; j++)
-      if (j < width) begin
-        if (y_signed && j == width - 1)
-          rows[j] = y[j] ? ~(x << j) : 64'd0;
-        else
-          rows[j] = y[j] ? x << j : 64'd0;
+  // the first count rows in carry-save layers down to a sum and a carry word
+  function automatic logic [1:0][63:0] compress(input logic [ROWS-1:0][63:0] rows, input int count);
+    logic [ROWS-1:0][63:0] work;
+    logic [ROWS-1:0][63:0] next;
+    int                    n;
+    int                    groups;
+    int                    left;
+    work = rows;
+    n    = count;
+    for (int layer = 0; layer < 12; layer++)
+      if (n > 2) begin
+        groups = n / 3;
+        left   = n - 3 * groups;
+        next   = '0;
+        for (int g = 0; g < ROWS / 3; g++)
+          if (g < groups) begin
+            next[2*g]   = csa_sum(work[3*g], work[3*g+1], work[3*g+2]);
+            next[2*g+1] = csa_carry(work[3*g], work[3*g+1], work[3*g+2]);
+          end
+        for (int k = 0; k < 2; k++)
+          if (k < left)
+            next[2*groups+k] = work[3*groups+k];
+        work = next;
+        n    = 2 * groups + left;
       end
-    rows[16] = (y_signed && y[width-1]) ? 64'd1 : 64'd0;
-    return reduce_rows(rows);
+    return {work[1], work[0]};
   endfunction
 
-  function automatic logic [63:0] multiply(input logic [63:0] x, input logic [15:0] y, input int width, input logic y_signed);
-    logic [1:0][63:0] pair;
-    pair = multiply_pair(x, y, width, y_signed);
-    return add2(pair[0], pair[1]);
+  // Rows of the square of a signed value given as its sign and y = x ^ sign, n - 1 bits:
+  // x^2 = y^2 + sign (2y + 1). y^2 takes the folded array of a squarer, and the last
+  // row is the correction.
+  function automatic logic [24:0][63:0] square_rows(input logic [63:0] y, input logic sign, input int n);
+    logic [24:0][63:0] rows;
+    rows = '0;
+    for (int i = 0; i < 24; i++)
+      if (i < n - 1)
+        rows[i] = y[i] ? (((y >> (i + 1)) << (2 * i + 2)) | (64'd1 << (2 * i))) : 64'd0;
+    rows[24] = sign ? {y[62:0], 1'b1} : 64'd0;
+    return rows;
+  endfunction
+
+  // sum of the squares of eight n-bit signed values as a sum and a carry word
+  function automatic logic [1:0][63:0] square_sum(input logic [7:0][11:0] y, input logic [7:0] sign, input int n);
+    logic [ROWS-1:0][63:0] rows;
+    logic [24:0][63:0]     square;
+    rows = '0;
+    for (int i = 0; i < 8; i++) begin
+      square = square_rows(64'(y[i]), sign[i], n);
+      for (int k = 0; k < 12; k++)
+        if (k < n - 1)
+          rows[n*i+k] = square[k];
+      rows[n*i+n-1] = square[24];
+    end
+    return compress(rows, 8 * n);
+  endfunction
+
+  // unsigned product rows of x and the low width bits of y, plus an addend
+  function automatic logic [1:0][63:0] product(input logic [63:0] x, input logic [63:0] y, input int width, input logic [63:0] addend);
+    logic [ROWS-1:0][63:0] rows;
+    rows = '0;
+    for (int j = 0; j < 32; j++)
+      if (j < width)
+        rows[j] = y[j] ? x << j : 64'd0;
+    rows[width] = addend;
+    return compress(rows, width + 1);
   endfunction
 
   // valid chain and one clock gate per stage
@@ -229,61 +241,68 @@ module pmi_scorer (
     );
   end
 
-  // stage 1: 12-bit rounding, noise and weights
-  logic signed [11:0] s1_a [8];
-  logic signed [11:0] s1_b [8];
+  // stage 1: 12-bit rounding, pair sums for the cross terms, noise and weights
+  // G12R and G12I are taken from the squares of a + b and a - jb, less G11 and G22,
+  // so every product of the Gram matrix is a square. Each value to be squared is
+  // registered as its sign and its bits exclusive-ored with the sign.
+  logic signed [11:0] rounded_a [8];
+  logic signed [11:0] rounded_b [8];
+  logic signed [12:0] pair_sum [8];
+  logic signed [12:0] pair_turn [8];
+  logic [7:0][11:0]   s1_folded [4];
+  logic [7:0]         s1_sign [4];
   logic [31:0]        s1_noise;
   logic [11:0]        s1_weight [2];
 
+  always_comb
+    for (int i = 0; i < 8; i++) begin
+      rounded_a[i] = round16(in_g1[16*i +: 16]);
+      rounded_b[i] = round16(in_g2[16*i +: 16]);
+      pair_sum[i]  = 13'(rounded_a[i]) + 13'(rounded_b[i]);
+    end
+
+  always_comb
+    for (int r = 0; r < 4; r++) begin
+      pair_turn[2*r]   = 13'(rounded_a[2*r]) + 13'(rounded_b[2*r+1]);
+      pair_turn[2*r+1] = 13'(rounded_a[2*r+1]) - 13'(rounded_b[2*r]);
+    end
+
   always_ff @(posedge stage_clk[1]) begin
     for (int i = 0; i < 8; i++) begin
-      s1_a[i] <= round16(in_g1[16*i +: 16]);
-      s1_b[i] <= round16(in_g2[16*i +: 16]);
+      s1_sign[0][i]   <= rounded_a[i][11];
+      s1_sign[1][i]   <= rounded_b[i][11];
+      s1_sign[2][i]   <= pair_sum[i][12];
+      s1_sign[3][i]   <= pair_turn[i][12];
+      s1_folded[0][i] <= {1'b0, rounded_a[i][10:0] ^ {11{rounded_a[i][11]}}};
+      s1_folded[1][i] <= {1'b0, rounded_b[i][10:0] ^ {11{rounded_b[i][11]}}};
+      s1_folded[2][i] <= pair_sum[i][11:0] ^ {12{pair_sum[i][12]}};
+      s1_folded[3][i] <= pair_turn[i][11:0] ^ {12{pair_turn[i][12]}};
     end
     s1_noise     <= in_noise;
     s1_weight[0] <= in_w1;
     s1_weight[1] <= in_w2;
   end
 
-  // stage 2: gram and noise products as sum and carry words
-  logic [22:0]        s2_square_a_sum [8];
-  logic [22:0]        s2_square_a_carry [8];
-  logic [22:0]        s2_square_b_sum [8];
-  logic [22:0]        s2_square_b_carry [8];
-  logic [23:0]        s2_same_sum [8];
-  logic [23:0]        s2_same_carry [8];
-  logic [23:0]        s2_cross_sum [8];
-  logic [23:0]        s2_cross_carry [8];
-  logic [44:0]        s2_noise_sum [2];
-  logic [44:0]        s2_noise_carry [2];
-  logic [1:0][63:0]   square_a_pair [8];
-  logic [1:0][63:0]   square_b_pair [8];
-  logic [1:0][63:0]   same_pair [8];
-  logic [1:0][63:0]   cross_pair [8];
-  logic [1:0][63:0]   noise_pair [2];
+  // stage 2: square sums and noise products as sum and carry words
+  logic [1:0][63:0] gram_pair [4];
+  logic [1:0][63:0] noise_pair [2];
+  logic [27:0]      s2_gram_sum [4];
+  logic [27:0]      s2_gram_carry [4];
+  logic [44:0]      s2_noise_sum [2];
+  logic [44:0]      s2_noise_carry [2];
 
-  always_comb
-    for (int k = 0; k < 2; k++)
-      noise_pair[k] = multiply_pair(64'(s1_noise), 16'(s1_weight[k]), 12, 1'b0);
+  for (genvar t = 0; t < 4; t++) begin : g_gram
+    assign gram_pair[t] = square_sum(s1_folded[t], s1_sign[t], t < 2 ? 12 : 13);
+  end
 
-  always_comb
-    for (int i = 0; i < 8; i++) begin
-      square_a_pair[i] = multiply_pair(64'(s1_a[i]), 16'(s1_a[i]), 12, 1'b1);
-      square_b_pair[i] = multiply_pair(64'(s1_b[i]), 16'(s1_b[i]), 12, 1'b1);
-      same_pair[i]     = multiply_pair(64'(s1_a[i]), 16'(s1_b[i]), 12, 1'b1);
-      cross_pair[i]    = multiply_pair(64'(s1_a[i]), 16'(s1_b[i ^ 1]), 12, 1'b1);
-    end
+  for (genvar k = 0; k < 2; k++) begin : g_noise
+    assign noise_pair[k] = product(64'(s1_noise), 64'(s1_weight[k]), 12, 64'd64);
+  end
 
   always_ff @(posedge stage_clk[2]) begin
-    for (int i = 0; i < 8; i++) begin
-      s2_square_a_sum[i]   <= square_a_pair[i][0][22:0];
-      s2_square_a_carry[i] <= square_a_pair[i][1][22:0];
-      s2_square_b_sum[i]   <= square_b_pair[i][0][22:0];
-      s2_square_b_carry[i] <= square_b_pair[i][1][22:0];
-      s2_same_sum[i]       <= same_pair[i][0][23:0];
-      s2_same_carry[i]     <= same_pair[i][1][23:0];
-      s2_cross_sum[i]      <= cross_pair[i][0][23:0];
-      s2_cross_carry[i]    <= cross_pair[i][1][23:0];
+    for (int t = 0; t < 4; t++) begin
+      s2_gram_sum[t]   <= gram_pair[t][0][27:0];
+      s2_gram_carry[t] <= gram_pair[t][1][27:0];
     end
     for (int k = 0; k < 2; k++) begin
       s2_noise_sum[k]   <= noise_pair[k][0][44:0];
@@ -291,267 +310,170 @@ module pmi_scorer (
     end
   end
 
-  // stage 3: gram products, scaled noise with saturation
-  logic [22:0]        s3_square_a [8];
-  logic [22:0]        s3_square_b [8];
-  logic signed [23:0] s3_same [8];
-  logic signed [23:0] s3_cross [8];
-  logic [29:0]        s3_noise [2];
-  logic [44:0]        noise_sum [2];
+  // stage 3: square sums, scaled noise with saturation
+  logic [23:0] s3_g11;
+  logic [23:0] s3_g22;
+  logic [27:0] s3_plus;
+  logic [27:0] s3_turn;
+  logic [29:0] s3_noise [2];
+  logic [44:0] noise_sum [2];
 
   always_comb
     for (int k = 0; k < 2; k++)
-      noise_sum[k] = 45'(add3(64'(s2_noise_sum[k]), 64'(s2_noise_carry[k]), 64'd64));
+      noise_sum[k] = 45'(add2(64'(s2_noise_sum[k]), 64'(s2_noise_carry[k])));
 
   always_ff @(posedge stage_clk[3]) begin
-    for (int i = 0; i < 8; i++) begin
-      s3_square_a[i] <= 23'(add2(64'(s2_square_a_sum[i]), 64'(s2_square_a_carry[i])));
-      s3_square_b[i] <= 23'(add2(64'(s2_square_b_sum[i]), 64'(s2_square_b_carry[i])));
-      s3_same[i]     <= 24'(add2(64'(s2_same_sum[i]), 64'(s2_same_carry[i])));
-      s3_cross[i]    <= 24'(add2(64'(s2_cross_sum[i]), 64'(s2_cross_carry[i])));
-    end
+    s3_g11  <= 24'(add2(64'(s2_gram_sum[0]), 64'(s2_gram_carry[0])));
+    s3_g22  <= 24'(add2(64'(s2_gram_sum[1]), 64'(s2_gram_carry[1])));
+    s3_plus <= 28'(add2(64'(s2_gram_sum[2]), 64'(s2_gram_carry[2])));
+    s3_turn <= 28'(add2(64'(s2_gram_sum[3]), 64'(s2_gram_carry[3])));
     for (int k = 0; k < 2; k++)
       s3_noise[k] <= (|noise_sum[k][44:37]) ? 30'h3fffffff : noise_sum[k][36:7];
   end
 
-  // stage 4: per-antenna sums
-  logic [23:0]        s4_power_a [4];
-  logic [23:0]        s4_power_b [4];
-  logic signed [24:0] s4_real [4];
-  logic signed [24:0] s4_imag [4];
+  // stage 4: cross terms, diagonal terms, noise leading one
+  logic signed [24:0] s4_g12r;
+  logic signed [24:0] s4_g12i;
+  logic [30:0]        s4_a1;
+  logic [30:0]        s4_a2;
   logic [29:0]        s4_noise [2];
+  logic [5:0]         s4_noise_exp [2];
+  logic [63:0]        real_twice;
+  logic [63:0]        imag_twice;
+
+  assign real_twice = add4(64'(s3_plus), ~64'(s3_g11), ~64'(s3_g22), 64'd2);
+  assign imag_twice = add4(64'(s3_turn), ~64'(s3_g11), ~64'(s3_g22), 64'd2);
 
   always_ff @(posedge stage_clk[4]) begin
-    for (int r = 0; r < 4; r++) begin
-      s4_power_a[r] <= 24'(add2(64'(s3_square_a[2*r]), 64'(s3_square_a[2*r+1])));
-      s4_power_b[r] <= 24'(add2(64'(s3_square_b[2*r]), 64'(s3_square_b[2*r+1])));
-      s4_real[r]    <= 25'(add2(64'(s3_same[2*r]), 64'(s3_same[2*r+1])));
-      s4_imag[r]    <= 25'(add3(64'(s3_cross[2*r]), ~64'(s3_cross[2*r+1]), 64'd1));
+    s4_g12r <= real_twice[25:1];
+    s4_g12i <= imag_twice[25:1];
+    s4_a1   <= 31'(add2(64'(s3_g11), 64'(s3_noise[0])));
+    s4_a2   <= 31'(add2(64'(s3_g22), 64'(s3_noise[1])));
+    for (int k = 0; k < 2; k++) begin
+      s4_noise[k]     <= s3_noise[k];
+      s4_noise_exp[k] <= leading_one({34'd0, s3_noise[k]});
     end
-    for (int k = 0; k < 2; k++)
-      s4_noise[k] <= s3_noise[k];
   end
 
-  // stage 5: half sums of the diagonal and cross terms
-  logic [23:0]        s5_power_a [2];
-  logic [23:0]        s5_power_b [2];
-  logic signed [24:0] s5_real [2];
-  logic signed [24:0] s5_imag [2];
-  logic [29:0]        s5_noise [2];
+  // stage 5: product A1 A2 and cross square X as sum and carry words, noise logarithm
+  logic [61:0]           s5_product_sum;
+  logic [61:0]           s5_product_carry;
+  logic [1:0][63:0]      product_pair;
+  logic [48:0]           s5_cross_sum;
+  logic [48:0]           s5_cross_carry;
+  logic [30:0]           s5_a1;
+  logic [30:0]           s5_a2;
+  logic [5:0]            s5_a_exp [2];
+  logic [13:0]           s5_noise_log [2];
+  logic [1:0][63:0]      cross_pair;
+  logic [ROWS-1:0][63:0] cross_rows;
+  logic [24:0][63:0]     real_rows;
+  logic [24:0][63:0]     imag_rows;
+
+  assign real_rows = square_rows(64'(s4_g12r[23:0] ^ {24{s4_g12r[24]}}), s4_g12r[24], 25);
+  assign imag_rows = square_rows(64'(s4_g12i[23:0] ^ {24{s4_g12i[24]}}), s4_g12i[24], 25);
+
+  always_comb begin
+    cross_rows = '0;
+    for (int k = 0; k < 25; k++) begin
+      cross_rows[k]      = real_rows[k];
+      cross_rows[25 + k] = imag_rows[k];
+    end
+  end
+
+  assign cross_pair   = compress(cross_rows, 50);
+  assign product_pair = product(64'(s4_a1), 64'(s4_a2), 31, 64'd0);
 
   always_ff @(posedge stage_clk[5]) begin
-    for (int h = 0; h < 2; h++) begin
-      s5_power_a[h] <= 24'(add2(64'(s4_power_a[2*h]), 64'(s4_power_a[2*h+1])));
-      s5_power_b[h] <= 24'(add2(64'(s4_power_b[2*h]), 64'(s4_power_b[2*h+1])));
-      s5_real[h]    <= 25'(add2(64'(s4_real[2*h]), 64'(s4_real[2*h+1])));
-      s5_imag[h]    <= 25'(add2(64'(s4_imag[2*h]), 64'(s4_imag[2*h+1])));
-    end
+    s5_product_sum   <= product_pair[0][61:0];
+    s5_product_carry <= product_pair[1][61:0];
+    s5_cross_sum    <= cross_pair[0][48:0];
+    s5_cross_carry  <= cross_pair[1][48:0];
+    s5_a1           <= s4_a1;
+    s5_a2           <= s4_a2;
+    s5_a_exp[0]     <= leading_one({33'd0, s4_a1});
+    s5_a_exp[1]     <= leading_one({33'd0, s4_a2});
     for (int k = 0; k < 2; k++)
-      s5_noise[k] <= s4_noise[k];
+      s5_noise_log[k] <= {s4_noise_exp[k], log_table(mantissa({34'd0, s4_noise[k]}, s4_noise_exp[k]))};
   end
 
-  // stage 6: diagonal sums, cross terms, noise leading one
-  logic [23:0]        s6_g11;
-  logic [23:0]        s6_g22;
-  logic signed [24:0] s6_g12r;
-  logic signed [24:0] s6_g12i;
-  logic [29:0]        s6_noise [2];
-  logic [5:0]         s6_noise_exp [2];
+  // stage 6: determinant, A logarithms
+  logic [61:0]           s6_det;
+  logic [13:0]           s6_a_log [2];
+  logic [13:0]           s6_noise_log [2];
+  logic [ROWS-1:0][63:0] det_rows;
+  logic [1:0][63:0]      det_pair;
+
+  always_comb begin
+    det_rows    = '0;
+    det_rows[0] = 64'(s5_product_sum);
+    det_rows[1] = 64'(s5_product_carry);
+    det_rows[2] = ~64'(s5_cross_sum);
+    det_rows[3] = ~64'(s5_cross_carry);
+    det_rows[4] = 64'd2;
+  end
+
+  assign det_pair = compress(det_rows, 5);
 
   always_ff @(posedge stage_clk[6]) begin
-    s6_g11  <= 24'(add2(64'(s5_power_a[0]), 64'(s5_power_a[1])));
-    s6_g22  <= 24'(add2(64'(s5_power_b[0]), 64'(s5_power_b[1])));
-    s6_g12r <= 25'(add2(64'(s5_real[0]), 64'(s5_real[1])));
-    s6_g12i <= 25'(add2(64'(s5_imag[0]), 64'(s5_imag[1])));
-    for (int k = 0; k < 2; k++) begin
-      s6_noise[k]     <= s5_noise[k];
-      s6_noise_exp[k] <= leading_one({34'd0, s5_noise[k]});
-    end
+    s6_det          <= 62'(add2(det_pair[0], det_pair[1]));
+    s6_a_log[0]     <= {s5_a_exp[0], log_table(mantissa({33'd0, s5_a1}, s5_a_exp[0]))};
+    s6_a_log[1]     <= {s5_a_exp[1], log_table(mantissa({33'd0, s5_a2}, s5_a_exp[1]))};
+    s6_noise_log[0] <= s5_noise_log[0];
+    s6_noise_log[1] <= s5_noise_log[1];
   end
 
-  // stage 7: diagonal terms, noise logarithm, parts of the cross squares as sum and carry words
-  // The cross terms are squared in signed parts, a signed 13-bit high half and an
-  // unsigned 12-bit low half, so no magnitude is formed ahead of the products.
-  logic [30:0]        s7_a1;
-  logic [30:0]        s7_a2;
-  logic [13:0]        s7_noise_log [2];
-  logic [1:0][23:0]   s7_real_hh;
-  logic [1:0][25:0]   s7_real_hl;
-  logic [1:0][23:0]   s7_real_ll;
-  logic [1:0][23:0]   s7_imag_hh;
-  logic [1:0][25:0]   s7_imag_hl;
-  logic [1:0][23:0]   s7_imag_ll;
-  logic signed [12:0] real_high;
-  logic signed [12:0] imag_high;
-  logic [1:0][63:0]   real_hh_pair;
-  logic [1:0][63:0]   real_hl_pair;
-  logic [1:0][63:0]   real_ll_pair;
-  logic [1:0][63:0]   imag_hh_pair;
-  logic [1:0][63:0]   imag_hl_pair;
-  logic [1:0][63:0]   imag_ll_pair;
-
-  assign real_high    = s6_g12r[24:12];
-  assign imag_high    = s6_g12i[24:12];
-  assign real_hh_pair = multiply_pair(64'(real_high), 16'(real_high), 13, 1'b1);
-  assign imag_hh_pair = multiply_pair(64'(imag_high), 16'(imag_high), 13, 1'b1);
-  assign real_hl_pair = multiply_pair(64'(real_high), 16'(s6_g12r[11:0]), 12, 1'b0);
-  assign imag_hl_pair = multiply_pair(64'(imag_high), 16'(s6_g12i[11:0]), 12, 1'b0);
-  assign real_ll_pair = multiply_pair(64'(s6_g12r[11:0]), 16'(s6_g12r[11:0]), 12, 1'b0);
-  assign imag_ll_pair = multiply_pair(64'(s6_g12i[11:0]), 16'(s6_g12i[11:0]), 12, 1'b0);
-
-  always_ff @(posedge stage_clk[7]) begin
-    s7_a1         <= 31'(add2(64'(s6_g11), 64'(s6_noise[0])));
-    s7_a2         <= 31'(add2(64'(s6_g22), 64'(s6_noise[1])));
-    s7_real_hh[0] <= real_hh_pair[0][23:0];
-    s7_real_hh[1] <= real_hh_pair[1][23:0];
-    s7_real_hl[0] <= real_hl_pair[0][25:0];
-    s7_real_hl[1] <= real_hl_pair[1][25:0];
-    s7_real_ll[0] <= real_ll_pair[0][23:0];
-    s7_real_ll[1] <= real_ll_pair[1][23:0];
-    s7_imag_hh[0] <= imag_hh_pair[0][23:0];
-    s7_imag_hh[1] <= imag_hh_pair[1][23:0];
-    s7_imag_hl[0] <= imag_hl_pair[0][25:0];
-    s7_imag_hl[1] <= imag_hl_pair[1][25:0];
-    s7_imag_ll[0] <= imag_ll_pair[0][23:0];
-    s7_imag_ll[1] <= imag_ll_pair[1][23:0];
-    for (int k = 0; k < 2; k++)
-      s7_noise_log[k] <= {s6_noise_exp[k], log_table(mantissa({34'd0, s6_noise[k]}, s6_noise_exp[k]))};
-  end
-
-  // stage 8: 8x8 partial products of A1 A2, parts of the cross squares
-  logic [15:0]        s8_part [4][4];
-  logic [23:0]        s8_real_hh;
-  logic signed [25:0] s8_real_hl;
-  logic [23:0]        s8_real_ll;
-  logic [23:0]        s8_imag_hh;
-  logic signed [25:0] s8_imag_hl;
-  logic [23:0]        s8_imag_ll;
-  logic [30:0]        s8_a1;
-  logic [30:0]        s8_a2;
-  logic [5:0]         s8_a_exp [2];
-  logic [13:0]        s8_noise_log [2];
-  logic [31:0]        a1_wide;
-  logic [31:0]        a2_wide;
-
-  assign a1_wide = {1'b0, s7_a1};
-  assign a2_wide = {1'b0, s7_a2};
-
-  always_ff @(posedge stage_clk[8]) begin
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 4; j++)
-        s8_part[i][j] <= 16'(multiply(64'(a1_wide[8*i +: 8]), 16'(a2_wide[8*j +: 8]), 8, 1'b0));
-    s8_real_hh      <= 24'(add2(64'(s7_real_hh[0]), 64'(s7_real_hh[1])));
-    s8_real_hl      <= 26'(add2(64'(s7_real_hl[0]), 64'(s7_real_hl[1])));
-    s8_real_ll      <= 24'(add2(64'(s7_real_ll[0]), 64'(s7_real_ll[1])));
-    s8_imag_hh      <= 24'(add2(64'(s7_imag_hh[0]), 64'(s7_imag_hh[1])));
-    s8_imag_hl      <= 26'(add2(64'(s7_imag_hl[0]), 64'(s7_imag_hl[1])));
-    s8_imag_ll      <= 24'(add2(64'(s7_imag_ll[0]), 64'(s7_imag_ll[1])));
-    s8_a1           <= s7_a1;
-    s8_a2           <= s7_a2;
-    s8_a_exp[0]     <= leading_one({33'd0, s7_a1});
-    s8_a_exp[1]     <= leading_one({33'd0, s7_a2});
-    s8_noise_log[0] <= s7_noise_log[0];
-    s8_noise_log[1] <= s7_noise_log[1];
-  end
-
-  // stage 9: diagonal sums of the product, cross squares, A logarithms
-  logic [17:0] s9_diagonal [7];
-  logic [47:0] s9_real_square;
-  logic [47:0] s9_imag_square;
-  logic [13:0] s9_a_log [2];
-  logic [13:0] s9_noise_log [2];
-  logic [17:0] diagonal [7];
-  logic [15:0] diagonal_part [7][4];
-
-  always_comb
-    for (int k = 0; k < 7; k++) begin
-      for (int i = 0; i < 4; i++)
-        diagonal_part[k][i] = (k - i >= 0 && k - i < 4) ? s8_part[i][k-i] : 16'd0;
-      diagonal[k] = 18'(add4(64'(diagonal_part[k][0]), 64'(diagonal_part[k][1]), 64'(diagonal_part[k][2]), 64'(diagonal_part[k][3])));
-    end
-
-  always_ff @(posedge stage_clk[9]) begin
-    for (int k = 0; k < 7; k++)
-      s9_diagonal[k] <= diagonal[k];
-    s9_real_square  <= 48'(add2(64'({s8_real_hh, s8_real_ll}), 64'(signed'({s8_real_hl, 13'd0}))));
-    s9_imag_square  <= 48'(add2(64'({s8_imag_hh, s8_imag_ll}), 64'(signed'({s8_imag_hl, 13'd0}))));
-    s9_a_log[0]     <= {s8_a_exp[0], log_table(mantissa({33'd0, s8_a1}, s8_a_exp[0]))};
-    s9_a_log[1]     <= {s8_a_exp[1], log_table(mantissa({33'd0, s8_a2}, s8_a_exp[1]))};
-    s9_noise_log[0] <= s8_noise_log[0];
-    s9_noise_log[1] <= s8_noise_log[1];
-  end
-
-  // stage 10: product A1 A2, cross term X, log sums of the subtrahends
-  logic [61:0] s10_product;
-  logic [47:0] s10_cross;
-  logic [14:0] s10_sum1;
-  logic [14:0] s10_sum2;
-  logic [63:0] product;
-
-  // the shifted diagonals overlap only in their top two bits, so they form four words
-  logic [63:0] even_low;
-  logic [63:0] even_high;
-  logic [63:0] odd_low;
-  logic [63:0] odd_high;
-
-  assign even_low  = {s9_diagonal[6][15:0], s9_diagonal[4][15:0], s9_diagonal[2][15:0], s9_diagonal[0][15:0]};
-  assign even_high = {14'd0, s9_diagonal[4][17:16], 14'd0, s9_diagonal[2][17:16], 14'd0, s9_diagonal[0][17:16], 16'd0};
-  assign odd_low   = {8'd0, s9_diagonal[5][15:0], s9_diagonal[3][15:0], s9_diagonal[1][15:0], 8'd0};
-  assign odd_high  = {6'd0, s9_diagonal[5][17:16], 14'd0, s9_diagonal[3][17:16], 14'd0, s9_diagonal[1][17:16], 24'd0};
-  assign product   = add4(even_low, even_high, odd_low, odd_high);
-
-  always_ff @(posedge stage_clk[10]) begin
-    s10_product <= product[61:0];
-    s10_cross   <= 48'(add2(64'(s9_real_square), 64'(s9_imag_square)));
-    s10_sum1    <= 15'(add2(64'(s9_noise_log[0]), 64'(s9_a_log[1])));
-    s10_sum2    <= 15'(add2(64'(s9_noise_log[1]), 64'(s9_a_log[0])));
-  end
-
-  // stage 11: determinant
-  logic [61:0] s11_det;
-  logic [14:0] s11_sum1;
-  logic [14:0] s11_sum2;
-
-  always_ff @(posedge stage_clk[11]) begin
-    s11_det  <= 62'(add3(64'(s10_product), ~64'(s10_cross), 64'd1));
-    s11_sum1 <= s10_sum1;
-    s11_sum2 <= s10_sum2;
-  end
-
-  // stage 12: leading one and mantissa of the determinant
-  logic [5:0]  s12_exp;
-  logic [5:0]  s12_fraction;
-  logic [14:0] s12_sum1;
-  logic [14:0] s12_sum2;
+  // stage 7: leading one and mantissa of the determinant, log sums of the subtrahends
+  logic [5:0]  s7_exp;
+  logic [5:0]  s7_fraction;
+  logic [14:0] s7_sum1;
+  logic [14:0] s7_sum2;
   logic [5:0]  det_exp;
 
-  assign det_exp = leading_one({2'd0, s11_det});
+  assign det_exp = leading_one({2'd0, s6_det});
 
-  always_ff @(posedge stage_clk[12]) begin
-    s12_exp      <= det_exp;
-    s12_fraction <= mantissa({2'd0, s11_det}, det_exp);
-    s12_sum1     <= s11_sum1;
-    s12_sum2     <= s11_sum2;
+  always_ff @(posedge stage_clk[7]) begin
+    s7_exp      <= det_exp;
+    s7_fraction <= mantissa({2'd0, s6_det}, det_exp);
+    s7_sum1     <= 15'(add2(64'(s6_noise_log[0]), 64'(s6_a_log[1])));
+    s7_sum2     <= 15'(add2(64'(s6_noise_log[1]), 64'(s6_a_log[0])));
   end
 
-  // stage 13: table
-  logic [13:0] s13_det_log;
-  logic [14:0] s13_sum1;
-  logic [14:0] s13_sum2;
+  // stage 8: table
+  logic [43:0] s8_logs;
 
-  always_ff @(posedge stage_clk[13]) begin
-    s13_det_log <= {s12_exp, log_table(s12_fraction)};
-    s13_sum1    <= s12_sum1;
-    s13_sum2    <= s12_sum2;
+  always_ff @(posedge stage_clk[8])
+    s8_logs <= {s7_sum2, s7_sum1, s7_exp, log_table(s7_fraction)};
+
+  // stages 9 to 13: delay to the 14-cycle latency that the search schedule is built on
+  logic [43:0] delayed_logs [8:13];
+
+  assign delayed_logs[8] = s8_logs;
+
+  for (genvar k = 9; k <= 13; k++) begin : g_delay
+    logic [43:0] logs;
+
+    always_ff @(posedge stage_clk[k])
+      logs <= delayed_logs[k-1];
+
+    assign delayed_logs[k] = logs;
   end
 
   // stage 14: layer capacities and score
   // The score is taken from the log terms directly, not from the capacities, to
   // keep the three sums in one stage.
+  logic [13:0] det_log;
+  logic [14:0] sum1;
+  logic [14:0] sum2;
+
+  assign det_log = delayed_logs[13][13:0];
+  assign sum1    = delayed_logs[13][28:14];
+  assign sum2    = delayed_logs[13][43:29];
+
   always_ff @(posedge stage_clk[14]) begin
-    out_c1    <= 16'(add3(64'(s13_det_log), ~64'(s13_sum1), 64'd1));
-    out_c2    <= 16'(add3(64'(s13_det_log), ~64'(s13_sum2), 64'd1));
-    out_score <= 17'(add4(64'({s13_det_log, 1'b0}), ~64'(s13_sum1), ~64'(s13_sum2), 64'd2));
+    out_c1    <= 16'(add3(64'(det_log), ~64'(sum1), 64'd1));
+    out_c2    <= 16'(add3(64'(det_log), ~64'(sum2), 64'd1));
+    out_score <= 17'(add4(64'({det_log, 1'b0}), ~64'(sum1), ~64'(sum2), 64'd2));
   end
 
   assign out_valid = valid[DEPTH];
