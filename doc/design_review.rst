@@ -90,9 +90,10 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - The effective channel enters the scorer at 12 bits after a
        per-subband shift.
-     - cell count by module of each synthesis (``runs/synth_first.rst``):
-       the scorer came to 56,800 cells even at 12 bits, and the estimate
-       was corrected (specification, Units)
+     - cell count by module of each synthesis (``runs/synth_first.rst``,
+       ``runs/synth_size.rst``): the scorer came to 56,800 cells even at
+       12 bits, and to 39,187 once every Gram product was a square; the
+       estimate was corrected (specification, Units)
    * - R9
      - 35% RVT is about 18,000 cells; stages sized only for the loop leave
        the leakage ECO short.

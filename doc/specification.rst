@@ -377,7 +377,7 @@ Units
 -----
 
 Each unit is one module. The cell counts below are from the synthesis of
-commit 0b40c28 (ORFS, ASAP7 LVT, Booth multipliers), for each instance and
+commit 95dd27e (ORFS, ASAP7 LVT, Booth multipliers), for each instance and
 with everything below it; the estimates are the ones the block was planned
 with.
 
@@ -388,29 +388,30 @@ module               count  estimate  cells   flops  function
 ``pmi_coeff_gen``    1      800       786     151    pass control, phasor table, broadcast
 ``pmi_lane_feed``    4      600       793     148    estimate buffer, SRAM read select
 ``pmi_proj_lane``    4      2,400     3,930   269    complex multiply, 16-port accumulate
-``pmi_power_acc``    1      1,500     2,826   173    item power, beam sums
+``pmi_power_acc``    1      1,500     2,971   173    item power, beam sums
 ``pmi_beam_select``  1      1,500     2,408   322    group scores, L strongest beams
-``pmi_proj_store``   1      800       1,328   175    projection words, ``E_c``, ``sh_s``
-``pmi_cophase``      1      7,000     38,865  3,713  three sweeps, without the scorer
-``pmi_scorer``       1      16,000    56,800  5,023  Gram matrix, determinant, capacities
+``pmi_proj_store``   1      800       1,426   175    projection words, ``E_c``, ``sh_s``
+``pmi_cophase``      1      7,000     34,051  3,684  three sweeps, without the scorer
+``pmi_scorer``       1      16,000    39,187  1,918  Gram matrix, determinant, capacities
 ``pmi_decision``     1      1,500     1,449   172    rank, layer order, report words
 ``pmi_report_tx``    1      1,000     431     133    report stream skid buffer
 ``pmi_sequencer``    1      1,500     314     74     phases, snapshot and done requests
-``pmi_apb_regs``     1      1,500     651     163    registers, holding register, events
+``pmi_apb_regs``     1      1,500     657     163    registers, holding register, events
 ===================  =====  ========  ======  =====  ======================================
 
-The block comes to 126,115 cells (117,151 without buffers) and 15,943 um2
+The block comes to 103,937 cells (96,394 without buffers) and 12,882 um2
 of standard cells before scan replacement, against the 47,000 cells and
 6,500 um2 it was planned at. The scorer and the co-phasing unit account for
-three quarters of it. The scorer forms 32 Gram products of 12 bits, two
-noise products of 32 by 12 bits, the 31-bit product ``A1 A2`` and the two
-25-bit squares of ``X``, about 7,600 partial-product bits against the
-3,600 counted for the Gram matrix alone, and each stage of its 14 is
-registered. The co-phasing unit forms eight 17 by 11 products every cycle
-for the wideband amplitude sweep and holds six effective channels, four
-base terms and three candidate terms. A carry-save rewrite of the scorer
-(fewer flops, no fewer adder cells) and a three-product lane multiply were
-tried; only the latter reduced the count. ``LANES`` stays at 4, the least
+70% of it. The scorer takes every product of its Gram matrix as a square:
+``G12R`` and ``G12I`` come from the sums of the squares of ``a + b`` and
+``a - jb``, less ``G11`` and ``G22``. With the two noise products of 32 by
+12 bits, the 31-bit product ``A1 A2`` and the two 25-bit squares of ``X``
+this is about 5,000 partial-product bits, 2,700 of them in the Gram matrix,
+and each sum is one carry-save tree with one carry-propagate adder. The co-phasing unit forms eight terms every cycle
+for the wideband amplitude sweep, each as 16, 181 or 91 times its operand,
+and holds six effective channels, four base terms and three candidate terms.
+The scorer takes one candidate every cycle, since each subband's eight
+candidates must issue within eight cycles to close its 24-cycle loop. ``LANES`` stays at 4, the least
 count that meets the sustained rate, since the lanes are a small part of
 the total.
 

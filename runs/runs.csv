@@ -4,6 +4,7 @@ cts_full_repair,875f26a,7_cts tree built (setup repair stopped after 15 min),-0.
 cts_two_corner_repair,875f26a,7_cts tree built (setup repair stalled in the timer),-0.472,-375.650,-0.184,,,18066.1
 synth_5e1018d,5e1018d,1_synth,-0.349,-93.467,,,,15752
 synth_0b40c28,0b40c28,1_synth,+0.057,0.000,,,,15943
+synth_95dd27e,95dd27e,1_synth,+0.062,0.000,,,,12882
 place_first_run1,5e1018d,6_detail_place,-0.290,-179.125,,0 (trial route),,17286
 place_first_run2,5e1018d,6_detail_place,-0.417,-234.900,,0 (trial route),,
 place_0b40c28,0b40c28,6_detail_place,-0.047,-4.315,,0 (trial route),,17075

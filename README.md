@@ -26,9 +26,9 @@ signed off.
 | function | bit-exact with the model | every report of the 14 generated cases bit-exact, 7 bench runs | `signoff --only bench`, 0b40c28 | met |
 | sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | bench run `test=workload` | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, dd79597 | met |
-| size | about 50,000 cells (lock: 100,000 ceiling) | 126,115 cells synthesized | `runs/synth_first.rst`, 0b40c28 | missed |
-| core clock | 1.0 GHz at SS | +57 ps at synthesis; -46.9 ps placed (ideal clocks); -4 ps after the tree; -7 ps (TNS -0.21 ns) at global route | `runs/place_final.rst`, `runs/cts_r2.rst`, netlist 0b40c28 | open |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, 95dd27e | met |
+| size | about 50,000 cells (lock: 100,000 ceiling) | 103,937 cells synthesized | `runs/synth_size.rst`, 95dd27e | missed |
+| core clock | 1.0 GHz at SS | +62.5 ps at synthesis of 95dd27e; of the 0b40c28 netlist, -46.9 ps placed (ideal clocks), -4 ps after the tree, -7 ps (TNS -0.21 ns) at global route | `runs/synth_size.rst`, `runs/place_final.rst`, `runs/cts_r2.rst` | open |
 | starting utilization | 52% over the L | 52.8% placed, outline 342.4 x 171.7 um | `runs/place_final.rst` | met |
 | SLVT share | at most 28% of cells | 0% placed, 3.0% at global route | `tests/vt/check_vt.tcl`, `runs/cts_r2.rst` | met so far |
 | RVT share after the ECO | at least 35% | not run | | open |
