@@ -116,8 +116,8 @@ requirements fix. The block stays at about twice its planned size.
 
 Stage 2 of the scorer holds about 800 ps of logic at synthesis, more than
 the 600 ps of LVT logic that the stages were to be balanced to for the RVT
-floor. The mapper relaxes every path of a unit to its worst one, so the
-balance of stages cannot be read at synthesis.
+floor. The slacks of a unit's paths gather close to its worst one in every
+run here, so the balance of stages cannot be read at synthesis.
 
 Sign-off's function checks passed on this commit: lines 99.8% and
 branches 99.4% covered, and 26 of 30 mutants caught over all modules (the
