@@ -105,6 +105,10 @@ Trials on the way, each with the same flow:
   carry-save layers and the prefix carry out.
 * One adder shared by the three layers of the candidate sum saved nothing
   (32,577 against 32,440 cells for the unit alone) and was not kept.
+* Taking the chosen term from the base registers and the chosen phase, in
+  place of the compare and best term registers, passed the co-phasing unit
+  bench and removed 206 flops, but the whole design came to 103,920 cells,
+  17 fewer, with a rotation on the update path. It was not kept.
 
 What was not done or not checked
 --------------------------------
