@@ -168,40 +168,43 @@ def case_tlast_late(rng):
 COHERENT_GROUP = 4 * 1 + 2
 
 
-def coherent(subbands, fixed_phases=None):
+def coherent_channel(rng, subbands, fixed_phases):
     """every coefficient of one group at equal power and phase, on every antenna at the same level,
     so that both layers' Gram terms reach 2^21 and beyond; fixed_phases sets the gain phase of chosen
     antennas, the others are random"""
-    fixed_phases = fixed_phases or {}
-
-    def make(rng):
-        sigma = math.sqrt(10 ** (-30 / 10))
-        beams = [on_grid(pm.group_beam(COHERENT_GROUP, n)) for n in (0, 5, 10, 15)]
-        h = []
-        for s in range(subbands):
-            per_antenna = []
-            for r in range(pm.ANTENNAS):
-                if r in fixed_phases:
-                    gain = cmath.exp(1j * fixed_phases[r])
-                else:
-                    gain = cmath.exp(2j * math.pi * rng.random())
-                per_pol = []
-                for pol in range(2):
-                    ports = [0j] * pm.PORTS
-                    for u1, u2 in beams:
-                        for q in range(pm.PORTS):
-                            ports[q] += gain * steering(u1, u2, q)
-                    per_pol.append(ports)
-                per_antenna.append(per_pol)
-            h.append(per_antenna)
-        signal = math.sqrt(sum(abs(x) ** 2 for a in h for b in a for c in b for x in c) / (subbands * 128))
-        scale = 3000.0 / signal
-        for a in h:
-            for b in a:
-                for c in b:
+    sigma = math.sqrt(10 ** (-30 / 10))
+    beams = [on_grid(pm.group_beam(COHERENT_GROUP, n)) for n in (0, 5, 10, 15)]
+    h = []
+    for s in range(subbands):
+        per_antenna = []
+        for r in range(pm.ANTENNAS):
+            if r in fixed_phases:
+                gain = cmath.exp(1j * fixed_phases[r])
+            else:
+                gain = cmath.exp(2j * math.pi * rng.random())
+            per_pol = []
+            for pol in range(2):
+                ports = [0j] * pm.PORTS
+                for u1, u2 in beams:
                     for q in range(pm.PORTS):
-                        c[q] = (c[q] + sigma * complex_gaussian(rng)) * scale
-        noise = max(1, round((sigma * scale) ** 2 * pm.PORTS * (511 / 4096) ** 2))
+                        ports[q] += gain * steering(u1, u2, q)
+                per_pol.append(ports)
+            per_antenna.append(per_pol)
+        h.append(per_antenna)
+    signal = math.sqrt(sum(abs(x) ** 2 for a in h for b in a for c in b for x in c) / (subbands * 128))
+    scale = 3000.0 / signal
+    for a in h:
+        for b in a:
+            for c in b:
+                for q in range(pm.PORTS):
+                    c[q] = (c[q] + sigma * complex_gaussian(rng)) * scale
+    noise = max(1, round((sigma * scale) ** 2 * pm.PORTS * (511 / 4096) ** 2))
+    return h, noise
+
+
+def coherent(subbands, fixed_phases=None):
+    def make(rng):
+        h, noise = coherent_channel(rng, subbands, fixed_phases or {})
         return subbands, 4, noise, 1, beats_of(h)
     return make
 
@@ -224,6 +227,65 @@ def case_saturate(rng):
     return 1, 4, noise, 1, beats_of(h)
 
 
+# noise cases: each subband scaled to its own shift, so that one NOISE value gives
+# a different subband noise v_s in each
+
+NOISE_LIMIT = (1 << 30) - 1
+
+
+def coefficient_peak(report, s):
+    return max(max(abs(x), abs(y)) for per_c in report["proj"] for x, y in per_c[s])
+
+
+def shift_ladder(channel, shifts, beams_l, noise, peak=0.7):
+    """channel(rng, subbands) gives the estimates; each subband is then scaled until its
+    largest coefficient projection is about peak times the top of its shift's range"""
+    def make(rng):
+        subbands = len(shifts)
+        h = channel(rng, subbands)
+        gains = [1.0] * subbands
+        for _ in range(8):
+            scaled = [[[[x * gains[s] for x in ports] for ports in per_r] for per_r in h[s]] for s in range(subbands)]
+            beats = beats_of(scaled)
+            report = pm.run_stream([(w, bool(t)) for w, t in beats], [(subbands, beams_l, noise)])[0]
+            peaks = [coefficient_peak(report, s) for s in range(subbands)]
+            if report["shifts"] == list(shifts) and all(p >= peak * 0.9 * 2 ** (7 + k) for p, k in zip(peaks, shifts)):
+                break
+            for s in range(subbands):
+                gains[s] *= peak * 2 ** (7 + shifts[s]) / max(1, peaks[s])
+        return subbands, beams_l, noise, 1, beats
+    return make
+
+
+def paths_channel(paths):
+    return lambda rng, subbands: synthesize(rng, subbands, paths, 30)[0]
+
+
+def coherent_only(rng, subbands):
+    return coherent_channel(rng, subbands, {})[0]
+
+
+def coherent_turned(angles):
+    """a coherent channel in each subband, antenna 3 turned by its own angle"""
+    def channel(rng, subbands):
+        h = []
+        for s in range(subbands):
+            h += coherent_channel(rng, 1, {0: 0.0, 1: 0.0, 2: 0.0, 3: math.radians(angles[s])})[0]
+        return h
+    return channel
+
+
+# NOISE_LADDER / 4 times 896 / 128 is exactly the limit, so the subband of shift 1 puts
+# some noise terms just under it, some on it and some over it
+NOISE_LADDER = 4 * (NOISE_LIMIT // 7)
+LADDER_PATHS = [(6.0, 1.0, (1.0, 0.5), 0.0), (22.4, 5.3, (0.4, 0.7), 0.0), (13.0, 2.6, (0.2, 0.1), 0.0)]
+FINE_PATHS = [(27.0, 3.0, (1.0, 0.8), 0.0), (9.6, 6.2, (0.6, 0.3), 0.0)]
+
+# Far below the noise every rank-2 layer gathers all coefficients in phase, so G22 is as
+# wide as G11. Turning antenna 3 spreads its in-phase part over the top of its range.
+HIGH_ANGLES = (5, 15, 25, 35)
+
+
 CASES_LIST = [
     ("sustained", 101, case_sustained),
     ("s19", 102, case_s19),
@@ -239,6 +301,11 @@ CASES_LIST = [
     ("coherent", 406, coherent(2)),
     ("quiet", 112, case_quiet),
     ("negative_q", 113, coherent(1, {1: NEGATIVE_Q_PHASE})),
+    ("noise_ladder", 114, shift_ladder(paths_channel(LADDER_PATHS), (0, 1, 2), 4, NOISE_LADDER)),
+    ("noise_fine", 115, shift_ladder(paths_channel(FINE_PATHS), (6, 7, 8, 9), 3, 0x0B3C5A97)),
+    ("noise_full", 116, shift_ladder(paths_channel(LADDER_PATHS[:2]), (0, 9), 3, 0xFFFFFFFF)),
+    ("noise_zero", 117, shift_ladder(coherent_only, (6,), 4, 0, peak=0.97)),
+    ("noise_high", 118, shift_ladder(coherent_turned(HIGH_ANGLES), (6, 6, 6, 6), 4, 0x80000000, peak=0.97)),
 ]
 
 
@@ -259,7 +326,36 @@ def saturated_projections(report, beats):
     return second, wideband
 
 
-def expect(name, reports, beats):
+class ScorerInputs:
+    """noise terms against the limit, and the widest square sums, over every candidate scored"""
+
+    def __init__(self):
+        self.terms = {"under": 0, "on": 0, "over": 0}
+        self.widest = 0
+        self.widest_second = 0
+        self.widest_cross = 0
+
+    def __call__(self, g1, g2, v, w1, w2):
+        for w in (w1, w2):
+            n = pm.rnd(v * w, 7)
+            self.terms["under" if n < NOISE_LIMIT else "on" if n == NOISE_LIMIT else "over"] += 1
+        a = [(pm.rnd(x, 4), pm.rnd(y, 4)) for x, y in g1]
+        b = [(pm.rnd(x, 4), pm.rnd(y, 4)) for x, y in g2]
+        self.widest_second = max(self.widest_second, sum(x * x + y * y for x, y in b))
+        self.widest = max(self.widest, self.widest_second, sum(x * x + y * y for x, y in a))
+        self.widest_cross = max(self.widest_cross, abs(sum(p[0] * q[0] + p[1] * q[1] for p, q in zip(a, b))))
+        return self.scorer(g1, g2, v, w1, w2)
+
+    def __enter__(self):
+        self.scorer = pm.scorer
+        pm.scorer = self
+        return self
+
+    def __exit__(self, *error):
+        pm.scorer = self.scorer
+
+
+def expect(name, reports, beats, inputs):
     """Return notes on the intent of a case; a miss is noted, not hidden."""
     notes = []
     first = reports[0]
@@ -300,6 +396,22 @@ def expect(name, reports, beats):
                      % ("as expected" if ok else "MISS", parts, reached, NEGATIVE_Q_LOW, NEGATIVE_Q_HIGH))
     if name == "sustained":
         assert reports[1]["beats"] - reports[0]["beats"] == 160
+    if name.startswith("noise_"):
+        notes.append("subband noise %s" % first["noise_v"])
+        notes.append("noise terms against 2^30 - 1: %(under)d under, %(on)d on, %(over)d over" % inputs.terms)
+        notes.append("widest G11 or G22 %d (2^%.2f), widest G22 %d (2^%.2f), widest |G12R| %d"
+                     % (inputs.widest, math.log2(max(1, inputs.widest)), inputs.widest_second,
+                        math.log2(max(1, inputs.widest_second)), inputs.widest_cross))
+    if name == "noise_ladder":
+        assert first["shifts"] == [0, 1, 2] and min(inputs.terms.values()) > 0
+    if name == "noise_fine":
+        assert first["shifts"] == [6, 7, 8, 9] and inputs.terms["over"] == 0
+    if name == "noise_full":
+        assert first["shifts"] == [0, 9] and inputs.terms["over"] > 0 and inputs.terms["under"] > 0
+    if name == "noise_zero":
+        assert first["noise_v"] == [1] and inputs.widest >= 3 << 20
+    if name == "noise_high":
+        assert first["shifts"] == [6] * 4 and inputs.widest_second >= 3 << 20
     return notes
 
 
@@ -335,8 +447,9 @@ def generate(name, seed, make):
     rng = random.Random(seed)
     subbands, beams_l, noise, count, beats = make(rng)
     beats = [(word, bool(last)) for word, last in beats]
-    reports = pm.run_stream(beats, [(subbands, beams_l, noise)] * count)
-    notes = expect(name, reports, beats)
+    with ScorerInputs() as inputs:
+        reports = pm.run_stream(beats, [(subbands, beams_l, noise)] * count)
+    notes = expect(name, reports, beats, inputs)
     words = []
     for r in reports:
         words += pm.report_beats(r["words"])
