@@ -58,6 +58,7 @@
       "+test=workload",
       "+test=s19 +seed=1",
       "+test=cases +seed=2",
+      "+test=noise +seed=7",
       "+test=tlast +seed=3",
       "+test=apb +seed=4",
       "+test=reset +seed=5",

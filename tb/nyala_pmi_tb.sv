@@ -790,23 +790,21 @@ module nyala_pmi_tb;
   endtask
 
   // each case programmed while the core waits for its estimates
-  task automatic test_cases();
-    string names [8];
+  task automatic run_cases(input string label, input string names [$]);
     int refused;
     int total;
     int good_before;
     int bad_before;
-    names = '{"s1_l2", "s3_l3", "s2_l4", "twopath", "normalize", "saturate", "coherent", "negative_q"};
     refused = 0;
     total = 0;
-    for (int slot = 0; slot < 8; slot++)
+    for (int slot = 0; slot < names.size(); slot++)
       load_case(slot, names[slot]);
     power_up(4, 6);
     ce_gap_pct = 15;
     rpt_gap_pct = 30;
     write_ok(IRQ_ENABLE, 32'h1, refused);
     write_ok(CTRL, 32'h1, refused);
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < names.size(); slot++) begin
       feed_hold = 1'b1;
       wait_reports(total, 60000);
       good_before = reports_good;
@@ -827,8 +825,17 @@ module nyala_pmi_tb;
                         last_header[26] + 1, last_header[22:20], last_header[25:23]));
     end
     settle();
-    check_count("cases report count", total);
-    check("cases legal writes", refused == 0, $sformatf("%0d refused", refused));
+    check_count({label, " report count"}, total);
+    check({label, " legal writes"}, refused == 0, $sformatf("%0d refused", refused));
+  endtask
+
+  task automatic test_cases();
+    run_cases("cases", '{"s1_l2", "s3_l3", "s2_l4", "twopath", "normalize", "saturate", "coherent", "negative_q"});
+  endtask
+
+  // noise from zero to all ones, each subband at its own shift
+  task automatic test_noise();
+    run_cases("noise", '{"noise_ladder", "noise_fine", "noise_full", "noise_zero", "noise_high"});
   endtask
 
   task automatic test_tlast();
@@ -1553,6 +1560,7 @@ module nyala_pmi_tb;
       "workload": test_workload();
       "s19": test_s19();
       "cases": test_cases();
+      "noise": test_noise();
       "tlast": test_tlast();
       "apb": test_apb();
       "reset": test_reset();
