@@ -21,6 +21,8 @@ run                    what it checks
                        streams
 ``test=cases``         S and L from 1 to 4, the two-path, normalization, saturation,
                        coherent and even-S cases, each configured while the core waits
+``test=noise``         the five noise cases, ``NOISE`` from 0 to all ones, each configured
+                       while the core waits
 ``test=tlast``         early and late ``ce_tlast``, each followed by a good report
 ``test=apb``           every register, ``apb_pslverr``, writes at random times
 ``test=reset``         each reset alone in every phase and at every beat and word, both
@@ -33,6 +35,58 @@ four-state reset check (``tests/fourstate/run.sh``, Icarus) starts from
 all-X and fails if a control output is unknown once both resets have been
 held for their minimum length; it fails as intended with ``rst_n`` left
 off and with unknown inputs.
+
+Cases
+-----
+
+Every case holds the estimate beats, the configuration and the expected
+report words that the model gives. The generator also checks what each
+case is meant to reach and writes the result into the case's
+``case.txt``.
+
+================  ==  =  =============  =======  =================================================
+case              S   L  ``NOISE``      reports  aim
+================  ==  =  =============  =======  =================================================
+``sustained``     5   4  7,823          4        sustained workload, the second report the
+                                                 complement of the first
+``s19``           19  4  1,749          1        every subband word of a rank-2 report
+``s1_l2``         1   2  3,082          2        smallest report
+``s3_l3``         3   3  10,333         1        odd S, L = 3
+``s2_l4``         2   4  3,500          1        even S
+``twopath``       5   4  17,861         1        rank 2 with layer 2 on the second path's beam
+                                                 and polarization
+``normalize``     3   2  1,711          1        a weak coefficient below full wideband level
+``tlast_early``   1   2  10,935         3        early ``ce_tlast`` between two good reports
+``tlast_late``    1   2  3,138          3        late ``ce_tlast`` between two good reports
+``saturate``      1   4  143,722        1        projections saturated at 16 bits
+``reset``         1   2  9,289          6        reports for the reset runs
+``coherent``      2   4  560            1        both layers' Gram terms past 2^21
+``quiet``         1   3  18             1        estimates of about 100 rms
+``negative_q``    1   4  560            1        rank-1 Q part of antenna 1 near -8,200
+``noise_ladder``  3   4  613,566,756    1        shifts 0, 1 and 2, noise terms under, on and
+                                                 over their limit
+``noise_fine``    4   3  188,504,727    1        shifts 6 to 9, subband noise 719 to 46,022
+``noise_full``    2   3  4,294,967,295  1        shifts 0 and 9, every noise term of the first
+                                                 subband over its limit
+``noise_zero``    1   4  0              1        subband noise 1, coherent channel, ``G11`` to
+                                                 2^21.9
+``noise_high``    4   4  2,147,483,648  1        coherent channel in strong noise, ``G22`` to
+                                                 2^21.9
+================  ==  =  =============  =======  =================================================
+
+The cases other than the noise cases give a subband noise ``v_s`` of 1 to
+11 only, so the noise products of the scorer saw few bits and its noise
+terms never reached their limit of 2^30 - 1. Each noise case scales every
+subband to a chosen shift ``sh_s``, so one ``NOISE`` value gives a
+different ``v_s`` in each. In ``noise_ladder`` the subband of shift 1 has
+``v_s`` = 153,391,689, and a rank-1 candidate at level 7 (``w1`` = 896)
+puts its noise term exactly on the limit. Over the whole report the
+generator counts 1,177 noise terms under the limit, 19 on it and 1,072
+over it. In ``noise_high`` the noise terms are about as large as the
+Gram terms, so each rank-2 layer gains more from its own power than it
+loses to the other layer, gathers all its coefficients in phase, and
+``G22`` is as wide as ``G11``. Antenna 3 is turned by 5, 15, 25 and 35 degrees in the
+four subbands to spread its in-phase part over the top of its range.
 
 Mutants
 -------
@@ -74,6 +128,30 @@ near the boundary (221 to 229 degrees), so its margin is small. With it,
 the run at commit dd79597 caught 28 of 30 (two proved equivalent) and 18
 of 20, leaving the first four survivors of the table; the last two rows
 are from the 6bed0e5 draw, and the later runs did not draw them.
+
+The scorer of commit 95dd27e builds every square sum and noise product as
+a carry-save tree, and its run caught 26 of 30 and 18 of 20. Two new
+survivors were in those trees:
+
+* bit 14 of the ``b & c`` term of a carry in the square sum of ``G22``
+  stuck at 0;
+* bit 14 of a sum word entering a carry of a noise product stuck at 1.
+
+From the netlist that sign-off mutates, the first one takes 2^15 off
+``G22`` when the 12-bit in-phase part of antenna 3 of the second layer,
+exclusive-ored with its sign, has bits 4, 5, 8 and 9 set and not both
+bits 3 and 10. That needs a magnitude of 816 or more, and no case went
+past 608. The second acts only where the product rows of the subband
+noise and the weight have bits near bit 14, and with ``v_s`` of 11 or
+less the earlier cases did not show it. These conditions come from
+reading the netlist and were not proved. The noise cases catch both in ``test=noise``: ``noise_high`` gets ``cap2``
+wrong (441 read as 629) under the first, and ``noise_fine`` gets ``cap1``
+wrong by 6 under the second. Each shows in one word of one case, so the
+margin is small. In the run at commit 0e7f1b2 the bench caught 28 of 30
+(two proved equivalent, two set aside by rule) and 18 of 20, leaving the
+first four survivors of the table. Coverage in that run is 99.8% of lines
+and 99.5% of branches, and the saturation of the scorer's noise term is
+reached.
 
 Not tested at the ports: a done event in the same ``pclk`` cycle as a
 write of 1 to ``IRQ_STATUS.DONE``, and a read of ``REPORT_COUNT`` in the

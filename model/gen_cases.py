@@ -281,8 +281,9 @@ NOISE_LADDER = 4 * (NOISE_LIMIT // 7)
 LADDER_PATHS = [(6.0, 1.0, (1.0, 0.5), 0.0), (22.4, 5.3, (0.4, 0.7), 0.0), (13.0, 2.6, (0.2, 0.1), 0.0)]
 FINE_PATHS = [(27.0, 3.0, (1.0, 0.8), 0.0), (9.6, 6.2, (0.6, 0.3), 0.0)]
 
-# Far below the noise every rank-2 layer gathers all coefficients in phase, so G22 is as
-# wide as G11. Turning antenna 3 spreads its in-phase part over the top of its range.
+# With noise terms about as large as the Gram terms every rank-2 layer gathers all
+# coefficients in phase, so G22 is as wide as G11. Turning antenna 3 spreads its
+# in-phase part over the top of its range.
 HIGH_ANGLES = (5, 15, 25, 35)
 
 
