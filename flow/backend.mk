@@ -20,7 +20,9 @@ FINISH_INPUT := $(if $(filter 0,$(ECO)),$(PNR_DIR)/9_detail_route.odb,$(PNR_DIR)
 $(eval $(call stage,10_final,$(FINISH_INPUT),$(SCRIPTS)/finish.tcl,$(BACKEND)))
 
 # parasitics of the routed database for the ECO, from a session of its own
+$(PNR_DIR)/9_eco.md5: $(PNR_DIR)/9_detail_route.spef
 $(PNR_DIR)/9_detail_route.spef: $(PNR_DIR)/9_detail_route.odb $(SCRIPTS)/extract.tcl
+	@mkdir -p $(PNR_DIR)/logs
 	STAGE_INPUT=$< SPEF_OUT=$@.tmp $(RUN_OPENROAD) $(SCRIPTS)/extract.tcl > $(PNR_DIR)/logs/9_extract.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/logs/9_extract.log; exit 1; }
 	mv $@.tmp $@
