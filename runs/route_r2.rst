@@ -36,3 +36,35 @@ restarts every stage and waits for the next full run.
 
 The machine has 47 GB. With the first pass at 38 GB, a 16 GB swap file was
 added so that a second job cannot push the router out of memory.
+
+Second attempt
+--------------
+
+With the pins on their tracks the run completed in 5,946 s (1 h 39 min,
+6 minutes of pin access, 1 h 32 min of routing), peak 42 GB::
+
+    [INFO DRT-0199]   Number of violations = 28485.    (pass 0, 25 min)
+    [INFO DRT-0199]   Number of violations = 3140.     (pass 1, 34 min)
+    [INFO DRT-0199]   Number of violations = 1872.     (pass 2, 19 min)
+    [INFO DRT-0199]   Number of violations = 55.       (pass 3, 8 min)
+    [INFO DRT-0199]   Number of violations = 0.        (pass 6)
+    [INFO ANT-0002] Found 0 net violations.
+    Total wire length = 697979 um.
+    Total number of vias = 1318011.
+
+M3 carries the most wire (249 mm), then M4 (172 mm) and M2 (166 mm); M7
+has 3.9 mm. The final stage (fill, netlist and DEF) took 103 s and the GDS
+about a minute (``make 10_final gds``, ECO stage not asked for).
+
+Timing on the routed database
+-----------------------------
+
+The stage reports still use the global-route estimates, on which the
+routed database reads as it did at global route (setup WNS -7 ps at SS,
+hold +18 / +10 ps). On the router's wires, extracted with the kit's rules
+in a session of its own (``make 9_eco ECO=1``, first report), the figures
+are setup WNS -9 ps (TNS -0.02 ns) at SS and hold +8 ps at SS and -5 ps
+(TNS -0.02 ns) at FF. The views' sessions, one corner each on the same
+extraction, read setup WNS +40 ps at SS but hold WNS -82 ps at SS and -56
+ps at FF, on scan inputs (``SI``) behind a late gated clock branch. The
+sign-off figures are in the record of the sign-off run.

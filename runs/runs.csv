@@ -11,3 +11,5 @@ cts_single_corner_setup,a442188,7_cts (second placement copy),-0.195,-154.968,0.
 cts_r2,a442188,7_cts,-0.004,-0.049,-0.042,,,18244.5
 cts_r2_global_route,a442188,8_global_route,-0.007,-0.208,0.010,0,,18343.6
 route_r2_first,fe5437e,9_detail_route stopped after the first pass (DRT-0206),,,,0,18552 after pass 0,
+route_r2,526a35c,10_final and GDS,-0.009 (extracted),-0.017,-0.005 FF (extracted),0,0,18343.6
+signoff_r2,7611240,whole sign-off run (FAIL: gatesim rtl ir drc slack clocks electrical),-0.0086,-0.017,-0.0050 FF,0,0 router; 446 M6.W.2,18343.6
