@@ -557,24 +557,27 @@ area ``A_m`` of 7,370 um2 (five 16.72 x 84.0 macros and one 8.36 x 42.0),
 ``H = sqrt((A_c + A_m) / (0.52 x 1.6))``, rounded up to a whole number of
 row pairs (0.54 um). The core is set 0.54 um inside the die on every side.
 
-The outline was fixed at RTL freeze from the synthesis of commit 0b40c28:
+The outline was fixed at RTL freeze from the synthesis of commit 95dd27e:
 
 ==============================================  ==============
 quantity                                        value
 ==============================================  ==============
-standard cells as synthesized                   15,943.3 um2
-added by scan replacement (12,209 flops)        890.0 um2
-``A_c``                                         16,833.4 um2
+standard cells as synthesized                   12,881.7 um2
+added by scan replacement (9,075 flops)         661.6 um2
+``A_c``                                         13,543.3 um2
 ``A_m``                                         7,373.5 um2
-``(A_c + A_m) / 0.52``                          46,551.7 um2
-``H``, exact                                    170.57 um
-``H``, in row pairs                             170.64 um
-``W``                                           341.28 um
-notch                                           136.51 x 85.32 um
-L core area                                     46,588.8 um2
-utilization at the start of placement           52.0%
-die                                             342.36 x 171.72 um
+``(A_c + A_m) / 0.52``                          40,225.8 um2
+``H``, exact                                    158.56 um
+``H``, in row pairs                             158.76 um
+``W``                                           317.52 um
+notch                                           127.01 x 79.38 um
+L core area                                     40,327.6 um2
+utilization at the start of placement           51.9%
+die                                             318.60 x 159.84 um
 ==============================================  ==============
+
+The first routed run used the larger netlist of commit 0b40c28 (16,833.4
+um2 after scan replacement), whose outline was 341.28 x 170.64 um of core.
 
 The five 256x128 macros stand upright on the south edge of the west part,
 where the full height leaves room for their 84 um. From the west edge:
