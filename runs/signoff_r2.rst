@@ -78,3 +78,21 @@ run, was stopped by the kernel for want of memory at 37 GB during its
 detailed route), and the timing views' own report, which disagrees with
 sign-off (hold -82 ps at SS in the views' session against +8 ps in
 sign-off's), and is not explained.
+
+Own checks
+----------
+
+``tests/signoff_checks.sh`` ran after the sign-off run (the same steps as
+``make signoff``): 9 passed and 2 failed.
+
+* Passed: four-state reset; scan shift through all 32 chains of the final
+  netlist; Vt shares (SLVT 3.0%); and the runs on bad inputs, each of
+  which failed as it must (reset left off, chain 5 cut, the power SRAM
+  moved 20 um, an SLVT limit of 0.5%, the clocks of the placed database).
+* Failed: the clock check on sign-off's SS parasitics, ``clk`` insertion
+  348.8 to 560.0 ps and skew 211.3 ps against 450 and 100 (``pclk`` 143.7
+  to 183.8 ps, skew 40.2 ps, passes); and the floorplan check, whose
+  empty-notch item stopped on the routed database because a wire's bounding
+  box comes back as a type that Tcl cannot read. The item now decodes each
+  wire point by point and passes on the final database (140,267 routed
+  nets, none in the notch), 88 s for the whole check.

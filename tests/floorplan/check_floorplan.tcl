@@ -174,6 +174,23 @@ item "L outline" {
     [um $width] [um $height] [um $notch_width] [um $notch_height] [um $margin]
 }
 
+# whether a routed wire has a point inside a box
+# The wire's bounding box comes back as a type that Tcl cannot read, so the
+# wire is decoded point by point.
+proc wire_in_box {wire area} {
+  lassign $area x0 y0 x1 y1
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_POINT && $opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 item "empty notch" {
   if {$notch eq ""} {
     error "no outline"
@@ -203,8 +220,7 @@ item "empty notch" {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       incr wires
-      set box [$wire getBBox]
-      if {$box ne "NULL" && [overlaps [box $box] $notch]} {
+      if {[wire_in_box $wire $notch]} {
         lappend found "wire of [$net getName]"
       }
     }
