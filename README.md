@@ -92,7 +92,7 @@ signoff` (each also run once on a bad input, where it fails).
 Open, from the first sign-off run unless said otherwise:
 
 * Setup (-8.6 ps at SS) and hold (-5.0 ps at FF) after routing. The ECO
-  stage (`make eco ECO=1`) repairs them on its own extraction (8 Vt swaps
+  stage (`make eco`) repairs them on its own extraction (8 Vt swaps
   and 50 hold buffers), but its detailed route was stopped for want of
   memory beside the sign-off run, so it has not yet completed.
 * Slew of 1.10 ns at 50 D pins that one tie cell drives; the flow needs a
@@ -157,6 +157,6 @@ configures in `signoff/nyala_pmi.toml` and does not copy or wrap. Only a
 | `make ci` | the continuous-integration checks (`.ci/run` calls it): model self-check, four-state reset check, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check |
 | `make -C tb bench` | every testbench run, as sign-off runs them |
 | `make synth`, `make detail_place`, `make placed` | synthesis, the flow through placement, the placed report and picture |
-| `make cts global_route detail_route final gds views` | the back end and the hand-off views (`ECO=1` puts the ECO stage before the final stage) |
+| `make cts global_route detail_route final gds views` | the back end and the hand-off views (the ECO stage comes before the final stage; `ECO=0` leaves it out) |
 | `make routed_image`, `make power_sources` | the routed picture from the GDS, the IR feed points from the grid |
 | `make signoff` | the whole flow from a clean checkout, the full sign-off run with `--record`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift, floorplan and utilization over the L, Vt shares, clock skew and insertion), each also on a bad input |
