@@ -12,9 +12,10 @@ $(eval $(call stage,7_cts,$(PNR_DIR)/7_cts_setup.odb,$(SCRIPTS)/cts_hold.tcl,$(B
 $(eval $(call stage,8_global_route,$(PNR_DIR)/7_cts.odb,$(SCRIPTS)/global_route.tcl,$(BACKEND)))
 $(eval $(call stage,9_detail_route,$(PNR_DIR)/8_global_route.odb,$(SCRIPTS)/detail_route.tcl,$(BACKEND)))
 $(eval $(call stage,9_eco,$(PNR_DIR)/9_detail_route.odb,$(SCRIPTS)/eco.tcl,$(BACKEND) $(PNR_DIR)/9_detail_route.spef))
-# the ECO stage sits between routing and the final stage; ECO=0 finishes the
-# routed database as it is
-ECO ?= 1
+# ECO=1 puts the ECO stage between routing and the final stage. On the full
+# design its detailed route stopped with DRT-1231 on an untouched pin, so the
+# final stage reads the routed database unless it is asked for.
+ECO ?= 0
 FINISH_INPUT := $(if $(filter 0,$(ECO)),$(PNR_DIR)/9_detail_route.odb,$(PNR_DIR)/9_eco.odb)
 $(eval $(call stage,10_final,$(FINISH_INPUT),$(SCRIPTS)/finish.tcl,$(BACKEND)))
 
