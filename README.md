@@ -33,8 +33,8 @@ not yet placed and routed.
 | coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | `signoff --only coverage` at 0e7f1b2 | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` at 0e7f1b2 | met |
 | size | about 50,000 cells (lock: 100,000 ceiling) | 103,937 cells synthesized (126,115 in the routed run) | `runs/synth_size.rst`, 95dd27e | missed |
-| core clock, setup | 1.0 GHz at SS | -8.6 ps on 2 endpoints, routed and extracted | first sign-off run | missed by the ECO margin |
-| hold at SS and FF | met | +8.1 ps at SS, -5.0 ps on 8 endpoints at FF | first sign-off run | missed by the ECO margin |
+| core clock, setup | 1.0 GHz at SS | -8.6 ps on 2 endpoints, routed and extracted | first sign-off run | missed |
+| hold at SS and FF | met | +8.1 ps at SS, -5.0 ps on 8 endpoints at FF | first sign-off run | missed |
 | starting utilization | 52% over the L | 52.8% placed in the routed run; 51.9% at the floorplan of 95dd27e | `runs/place_final.rst`, floorplan log | met |
 | SLVT share | at most 28% of cells | 3.0% routed | `tests/vt/check_vt.tcl` | met |
 | RVT share after the leakage ECO | at least 35% | not run | | open |
@@ -92,9 +92,10 @@ signoff` (each also run once on a bad input, where it fails).
 Open, from the first sign-off run unless said otherwise:
 
 * Setup (-8.6 ps at SS) and hold (-5.0 ps at FF) after routing. The ECO
-  stage (`make eco`) repairs them on its own extraction (8 Vt swaps
-  and 50 hold buffers), but its detailed route was stopped for want of
-  memory beside the sign-off run, so it has not yet completed.
+  stage (`make eco ECO=1`) repairs them on its own extraction (8 Vt swaps
+  and 50 hold buffers), but its detailed route has not completed: once it
+  ran out of memory beside the sign-off run, and once it stopped with
+  DRT-1231 on a pin it had not touched (`runs/eco_r2.rst`).
 * Slew of 1.10 ns at 50 D pins that one tie cell drives; the flow needs a
   tie cell for each load.
 * The `clk` tree: gated branches out of balance, so port skew (71 ps
@@ -157,6 +158,6 @@ configures in `signoff/nyala_pmi.toml` and does not copy or wrap. Only a
 | `make ci` | the continuous-integration checks (`.ci/run` calls it): model self-check, four-state reset check, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check |
 | `make -C tb bench` | every testbench run, as sign-off runs them |
 | `make synth`, `make detail_place`, `make placed` | synthesis, the flow through placement, the placed report and picture |
-| `make cts global_route detail_route final gds views` | the back end and the hand-off views (the ECO stage comes before the final stage; `ECO=0` leaves it out) |
+| `make cts global_route detail_route final gds views` | the back end and the hand-off views (`ECO=1` puts the ECO stage before the final stage) |
 | `make routed_image`, `make power_sources` | the routed picture from the GDS, the IR feed points from the grid |
 | `make signoff` | the whole flow from a clean checkout, the full sign-off run with `--record`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift, floorplan and utilization over the L, Vt shares, clock skew and insertion), each also on a bad input |
