@@ -38,10 +38,10 @@ not yet placed and routed.
 | starting utilization | 52% over the L | 52.8% placed in the routed run; 51.9% at the floorplan of 95dd27e | `runs/place_final.rst`, floorplan log | met |
 | SLVT share | at most 28% of cells | 3.0% routed | `tests/vt/check_vt.tcl` | met |
 | RVT share after the leakage ECO | at least 35% | not run | | open |
-| clock tree | skew at most 100 ps, insertion at most 450 ps | `clk` 390 to 596 ps, skew 205 ps in the routed run; 397 to 531 ps, skew 135 ps with the reworked tree at placement | `tests/clock/check_clock.tcl`, `runs/cts_skew_balance.rst` | missed |
+| clock tree | skew at most 100 ps, insertion at most 450 ps | `clk` 349 to 560 ps, skew 211 ps in the routed run on sign-off's SS parasitics (`pclk` 144 to 184 ps, skew 40 ps); 397 to 531 ps, skew 135 ps with the reworked tree at placement | `tests/clock/check_clock.tcl` in `runs/signoff_r2.rst`, `runs/cts_skew_balance.rst` | missed |
 | static IR drop | at most 3% per rail | VSS 3.20%, VDD 2.00% | first sign-off run | missed |
 | power | none | 54.1 mW at SS on the workload | first sign-off run | recorded |
-| scan | 32 chains of at most 500 flops | 32 chains of 169 to 389 flops; shift simulation passes on the global-routed netlist | `runs/cts_r2.rst` | met |
+| scan | 32 chains of at most 500 flops | 32 chains of 169 to 389 flops; shift simulation passes through every chain of the final netlist | own checks of the first sign-off run | met |
 | routing, LVS | clean | no router violation, no open or short, LVS passes | first sign-off run | met |
 | DRC | clean | 446 markers of the maximum M6 width in the grid's via stacks | first sign-off run | missed |
 
@@ -100,7 +100,8 @@ Open, from the first sign-off run unless said otherwise:
   tie cell for each load.
 * The `clk` tree: gated branches out of balance, so port skew (71 ps
   against 50) and clock slew at 7 pins (69 ps against 60 at TT) fail in
-  sign-off, and skew (205 ps) and insertion (596 ps) miss the
+  sign-off, and skew (211 ps) and insertion (560 ps, both on sign-off's
+  extraction) miss the
   specification. The reworked tree in `flow/scripts/cts.tcl` brings them to
   135 ps and 531 ps at placement and has not yet been routed.
 * DRC: the grid's M5 to M8 via stacks break the M6 maximum width.
