@@ -23,8 +23,9 @@ netlist of commit 0b40c28 with the flow of commit 7611240, ended in
 `SIGNOFF FAIL` with 21 checks passed and seven failed, each listed in
 `signoff/pending` (record: `runs/signoff_r2.rst`, figures:
 `runs/signoff.csv`). The RTL has since been reworked for size (commit
-95dd27e) and frozen; that netlist has been synthesized and floorplanned but
-not yet placed and routed.
+95dd27e) and frozen; that netlist has been placed (103,302 cells, 52.5%
+over the L, setup WNS -33.8 ps at SS with ideal clocks, flow of commit
+27c3bd3) but has not yet been through the tree and routing.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
@@ -114,7 +115,7 @@ Open, from the first sign-off run unless said otherwise:
   explained.
 * Size: 103,937 cells, twice the plan and over the lock's commented
   ceiling of 100,000 (the sign-off size check allows 150,000).
-* The frozen RTL has not been placed and routed; the leakage ECO, the Vt
+* The frozen RTL has been placed but not yet routed; the leakage ECO, the Vt
   shares after it and TT leakage are not started.
 * Known weaknesses: at high SNR the subband noise in the scorer falls to a
   few units and rounds coarsely (specification, Scorer); four surviving
