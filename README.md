@@ -97,8 +97,9 @@ Open, from the first sign-off run unless said otherwise:
   and 50 hold buffers), but its detailed route has not completed: once it
   ran out of memory beside the sign-off run, and once it stopped with
   DRT-1231 on a pin it had not touched (`runs/eco_r2.rst`).
-* Slew of 1.10 ns at 50 D pins that one tie cell drives; the flow needs a
-  tie cell for each load.
+* Slew of 1.10 ns at 50 D pins that one tie cell drives. The placement
+  stage now gives each tie load a cell of its own (44 tie cells for 5 in the
+  frozen netlist, placed with WNS unchanged at -33.8 ps); not yet routed.
 * The `clk` tree: gated branches out of balance, so port skew (71 ps
   against 50) and clock slew at 7 pins (69 ps against 60 at TT) fail in
   sign-off, and skew (211 ps) and insertion (560 ps, both on sign-off's
