@@ -16,4 +16,4 @@ route_r2,526a35c,10_final and GDS,-0.009 (extracted),-0.017,-0.005 FF (extracted
 signoff_r2,7611240,whole sign-off run (FAIL: gatesim rtl ir drc slack clocks electrical),-0.0086,-0.017,-0.0050 FF,0,0 router; 446 M6.W.2,18343.6
 eco_r2,f60f90c,9_eco detailed route stopped (DRT-1231 in pass 2; first attempt out of memory),+0.0006 (repair estimate),,+0.005 (repair estimate),,914 after pass 1,
 place_95dd27e,27c3bd3,6_detail_place (frozen RTL; CI path incl. floorplan check and signoff --early pass),-0.034,,,,,
-place_95dd27e_ties,(this commit),6_detail_place with a tie cell for each load (44 ties; floorplan check passes),-0.034,,,,,
+place_95dd27e_ties,8ef0696,6_detail_place with a tie cell for each load (44 ties; floorplan check passes),-0.034,,,,,
