@@ -57,7 +57,7 @@ endef
 FORCE:
 
 $(SYNTH_DIR)/synth.md5: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) flow/synth/config.mk)
+	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) flow/synth/config.mk flow/synth/canonicalize.tcl)
 
 $(SYNTH_RESULT): $(SYNTH_DIR)/synth.md5
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk \

@@ -139,6 +139,20 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
+proc track_near {layer_name coordinate} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set track [expr {round(($coordinate * $dbu - $origin) / double($step))}]
+  return [expr {($origin + $track * $step) / double($dbu)}]
+}
+
 proc spread_pins {names layer x0 y0 x1 y1 {inward {}}} {
   set count [llength $names]
   set step_x [expr {($x1 - $x0) / double($count)}]
@@ -153,6 +167,13 @@ proc spread_pins {names layer x0 y0 x1 y1 {inward {}}} {
   foreach name $names {
     set x [expr {$x0 + ($i + 0.5) * $step_x}]
     set y [expr {$y0 + ($i + 0.5) * $step_y}]
+    # on the track nearest the even spread, or the router finds no access
+    # point on a pin held inside the die (DRT-0206)
+    if {$step_x == 0.0} {
+      set y [track_near $layer $y]
+    } else {
+      set x [track_near $layer $x]
+    }
     if {$inward eq "west"} {
       place_pin -pin_name $name -layer $layer -location [list [expr {$x - $length / 2}] $y] -pin_size $size
     } else {

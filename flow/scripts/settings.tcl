@@ -63,7 +63,7 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 
 # power grid
-set grid_layers {M1 M2 M5 M6 M8 M9}
+set grid_layers {M1 M2 M5 M6 M7 M8 M9}
 
 # placement
 set place_density 0.60

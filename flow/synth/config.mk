@@ -34,3 +34,4 @@ export SYNTH_ARGS = -noabc -booth
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth/canonicalize.tcl
