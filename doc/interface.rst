@@ -118,6 +118,39 @@ offset  name              access  reset       fields
 Every other write lands in the live register at once, whatever the core is
 doing. ``apb_irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, from a flop.
 
+Resets
+------
+
+Each reset pin enters its domain through a two-flop synchronizer
+(``u_rst_sync`` on ``clk``, ``u_prst_sync`` on ``pclk``), whose output
+resets the domain's registers synchronously. Edges are counted on the
+domain's own clock, edge 1 being the first rising edge that samples the pin
+low. From any register state, including the random one of power-up, the
+outputs of the domain take their reset values as follows:
+
+===========  ===================================  =====  =========
+reset        outputs                              value  from edge
+===========  ===================================  =====  =========
+``rst_n``    ``ce_tready``, ``rpt_tvalid``        0      2
+``rst_n``    ``rpt_tdata``, ``rpt_tlast``         0      3
+``presetn``  ``apb_pready``, ``apb_irq``          0      2
+``presetn``  ``apb_prdata``, ``apb_pslverr``      0      3
+===========  ===================================  =====  =========
+
+After edge 2 the synchronizer output is high. ``ce_tready``,
+``rpt_tvalid``, ``apb_pready`` and ``apb_irq`` are gated with it directly,
+and the other output registers are cleared at edge 3, so every output of
+the domain holds its reset value from edge 3 on. Before that edge an output
+may still show the state it had. The values hold while the pin stays low
+and through the second edge that samples it high again. The third such edge
+is the first at which an output can change (``apb_pready`` rises there).
+
+A reset alone leaves the outputs of the other domain in normal operation,
+with the outcomes listed under meeting requests. When both resets are
+asserted, each domain follows its own count on its own clock, whatever the
+skew between the two pins. ``scan_out`` has no reset value: it is tied low
+before scan insertion and afterwards shows the last flop of each chain.
+
 Meeting requests
 ----------------
 

@@ -620,10 +620,16 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the rails. M5 and M6 straps cover the core and reach the
-macros' M4 supply pins. M8 and M9 carry the block's grid and its supply
-pins. The static IR drop is analysed with each rail fed at points on its M9
-straps 50 um apart, and each 256x128 macro drawing 4 mW and the 256x32
-macro 1 mW. The drop must stay within 3% on each rail.
+macros' M4 supply pins. M7 straps at 10.8 um join M6 to M8, and M8 and M9
+carry the block's grid and its supply pins. A via stack from M5 straight to
+M8 is not used, because it leaves M6 pads wider than M6's maximum width.
+
+The modem's bumps stand 50 um apart for each rail, with the two rails'
+arrays offset by half a pitch in both directions. Each bump is a 16 um pad
+that joins every M9 strap of its rail beneath it, and the static IR
+analysis feeds each such strap at three points 6 um apart under the pad.
+Each 256x128 macro draws 4 mW and the 256x32 macro 1 mW. The drop must stay
+within 3% on each rail.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -12,10 +12,9 @@ $(eval $(call stage,7_cts,$(PNR_DIR)/7_cts_setup.odb,$(SCRIPTS)/cts_hold.tcl,$(B
 $(eval $(call stage,8_global_route,$(PNR_DIR)/7_cts.odb,$(SCRIPTS)/global_route.tcl,$(BACKEND)))
 $(eval $(call stage,9_detail_route,$(PNR_DIR)/8_global_route.odb,$(SCRIPTS)/detail_route.tcl,$(BACKEND)))
 $(eval $(call stage,9_eco,$(PNR_DIR)/9_detail_route.odb,$(SCRIPTS)/eco.tcl,$(BACKEND) $(PNR_DIR)/9_detail_route.spef))
-# ECO=1 puts the ECO stage between routing and the final stage. On the full
-# design its detailed route stopped with DRT-1231 on an untouched pin, so the
-# final stage reads the routed database unless it is asked for.
-ECO ?= 0
+# The ECO stage repairs the last timing misses on the routed database's own
+# extraction. ECO=0 leaves it out, for a look at the routed database alone.
+ECO ?= 1
 FINISH_INPUT := $(if $(filter 0,$(ECO)),$(PNR_DIR)/9_detail_route.odb,$(PNR_DIR)/9_eco.odb)
 $(eval $(call stage,10_final,$(FINISH_INPUT),$(SCRIPTS)/finish.tcl,$(BACKEND)))
 
@@ -64,27 +63,57 @@ gds: $(PNR_DIR)/10_final.gds
 
 # hand-off views
 #
-# Liberty at each corner from its own session, parasitics, abstract, netlist
-# and constraints from the slow one.
+# The Liberty model and SPEF of each corner come from a session with that
+# corner alone, the abstract from the slow one. Each mode's constraints are
+# written in a session of their own at SS, on the slow SPEF read back, since
+# one session can't take a second SDC cleanly.
 
 VIEW_DIR := build/views
-VIEW_RUN = STAGE_INPUT=$(PNR_DIR)/10_final.odb VIEW_DIR=$(VIEW_DIR) FUNC_SDC=$(FUNC_SDC) $(RUN_OPENROAD) $(SCRIPTS)/views.tcl
+VIEW_INPUT := $(PNR_DIR)/10_final.odb
+VIEW_RUN = STAGE_INPUT=$(VIEW_INPUT) VIEW_DIR=$(VIEW_DIR) $(RUN_OPENROAD) $(SCRIPTS)/views.tcl
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/10_final.odb $(SCRIPTS)/views.tcl $(SETTINGS) $(FUNC_SDC)
-	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
-	VIEW_CORNER=$* $(VIEW_RUN) > $(PNR_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/logs/views_$*.log; exit 1; }
-	@grep '^views ' $(PNR_DIR)/logs/views_$*.log
+# model and parasitics of one corner
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUT) $(SCRIPTS)/views.tcl $(SETTINGS) $(FUNC_SDC)
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW_CORNER=$* VIEW_MODE=model VIEW_SDC=$(FUNC_SDC) $(VIEW_RUN) > $(VIEW_DIR)/logs/model_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/logs/model_$*.log; exit 1; }
+	@grep '^views ' $(VIEW_DIR)/logs/model_$*.log
 
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN)_ss.lib
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_ss.lib
 	@test -f $@
+
+# constraints of one mode
+$(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_DIR)/$(DESIGN)_ss.spef $(SCRIPTS)/views.tcl $(SETTINGS)
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW_CORNER=ss VIEW_MODE=$* VIEW_SDC=$< $(VIEW_RUN) > $(VIEW_DIR)/logs/mode_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/logs/mode_$*.log; exit 1; }
+	@grep '^views ' $(VIEW_DIR)/logs/mode_$*.log
 
 $(VIEW_DIR)/$(DESIGN).v: $(PNR_DIR)/10_final.v
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
+$(VIEW_DIR)/$(DESIGN).gds: $(PNR_DIR)/10_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# chain order for the tester, as the scan stitch stage wrote it
+$(VIEW_DIR)/$(DESIGN)_scan_chains.txt: $(PNR_DIR)/10_final.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(SCAN_CHAIN_FILE) $@
+
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc _scan_chains.txt)
+
 .PHONY: views
-views: $(addprefix $(VIEW_DIR)/$(DESIGN),_ss.lib _ff.lib .lef .spef .sdc .v) $(PNR_DIR)/10_final.gds
+views: $(VIEWS)
+
+# The abstract and the models are committed, and sign-off compares them with
+# the ones just built. GDS, SPEF and netlist stay in the build folder.
+VIEW_COMMIT_DIR := views
+.PHONY: views_commit
+views_commit: $(addprefix $(VIEW_DIR)/$(DESIGN),.lef _ss.lib _ff.lib)
+	@mkdir -p $(VIEW_COMMIT_DIR)
+	cp $^ $(VIEW_COMMIT_DIR)/
 
 
 # scan shift through every chain of the final netlist

@@ -46,3 +46,16 @@ reason = "the report's error flag, held with the done request and taken on the A
 scheme = "qualified"
 from = ["u_apb_regs.snap_data"]
 reason = "the configuration holding register, which changes only while no snapshot request is high and is sampled by the core once the synchronized acknowledge rises"
+
+# hand-off views committed by make views_commit, against those of make views
+[[rebuilt]]
+committed = "views/nyala_pmi.lef"
+built = "build/views/nyala_pmi.lef"
+
+[[rebuilt]]
+committed = "views/nyala_pmi_ss.lib"
+built = "build/views/nyala_pmi_ss.lib"
+
+[[rebuilt]]
+committed = "views/nyala_pmi_ff.lib"
+built = "build/views/nyala_pmi_ff.lib"

@@ -18,6 +18,11 @@ module nyala_pmi_tb;
   localparam logic [11:0] ID = 12'h01C;
   localparam logic [31:0] ID_VALUE = 32'h4E504D49;
 
+  // reset edges, counted from the first rising edge that samples the pin low
+  localparam int PORTS_CLOSED_EDGE = 2;
+  localparam int RESET_VALUES_EDGE = 3;
+  localparam int RELEASE_EDGES = 2;
+
   // pins
   logic         clk;
   logic         rst_n;
@@ -136,9 +141,12 @@ module nyala_pmi_tb;
   int           pcyc;
   bit           rst_cmd;
   bit           prst_cmd;
-  int           rst_low_edges;
-  int           prst_low_edges;
-  int           reset_port_errors;
+  int           rst_edge;
+  int           rst_released;
+  int           prst_edge;
+  int           prst_released;
+  int           reset_checks;
+  int           reset_output_errors;
   int           feed_slot_q [$];
   int           feed_rep_q [$];
   bit           feed_hold;
@@ -210,8 +218,9 @@ module nyala_pmi_tb;
           $sformatf("%0d violations, %0d beats", u_ce_check.errors, u_ce_check.transfers));
     check("protocol rpt stream", u_rpt_check.errors == 0,
           $sformatf("%0d violations, %0d words", u_rpt_check.errors, u_rpt_check.transfers));
-    check("ports closed in reset", reset_port_errors == 0,
-          $sformatf("%0d cycles with a port open during reset", reset_port_errors));
+    check("outputs at reset values in reset", reset_checks > 0 && reset_output_errors == 0,
+          $sformatf("%0d of %0d cycles with an output off its reset value", reset_output_errors,
+                    reset_checks));
     check("report latency", latency_errors == 0,
           $sformatf("%0d of %0d reports with the first word off its cycle", latency_errors, latency_checks));
     check("report words", word_errors == 0,
@@ -358,6 +367,30 @@ module nyala_pmi_tb;
     e_prdata <= apb_prdata;
   end
 
+  // reset edges seen by each domain; the count goes on after the pin is
+  // released, because the synchronizer holds the domain in reset that long
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_edge <= e_rst ? 1 : rst_edge + 1;
+      rst_released <= 0;
+    end else if (rst_edge > 0 && rst_released < RELEASE_EDGES) begin
+      rst_edge <= rst_edge + 1;
+      rst_released <= rst_released + 1;
+    end else
+      rst_edge <= 0;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      prst_edge <= e_prst ? 1 : prst_edge + 1;
+      prst_released <= 0;
+    end else if (prst_edge > 0 && prst_released < RELEASE_EDGES) begin
+      prst_edge <= prst_edge + 1;
+      prst_released <= prst_released + 1;
+    end else
+      prst_edge <= 0;
+  end
+
   // estimator and encoder, reset with rst_n as the stream's ARESETn
   task automatic stream_reset();
     int lost;
@@ -449,19 +482,22 @@ module nyala_pmi_tb;
     cyc++;
     rst_n = !rst_cmd;
 
-    // no port takes a transfer from the second edge of the reset
-    if (!e_rst) begin
-      rst_low_edges++;
-      if (rst_low_edges == 1)
-        stream_reset();
-      if (rst_low_edges >= 2 && (ce_tready !== 1'b0 || rpt_tvalid !== 1'b0)) begin
-        reset_port_errors++;
-        if (reset_port_errors <= 5)
-          $display("FAIL ce_tready %b rpt_tvalid %b after %0d edges of rst_n at cycle %0d",
-                   ce_tready, rpt_tvalid, rst_low_edges, cyc);
+    // outputs in reset, judged by the edges that the core has seen
+    if (rst_edge == 1)
+      stream_reset();
+    if (rst_edge >= PORTS_CLOSED_EDGE) begin
+      bit closed;
+      bit cleared;
+      closed = ce_tready === 1'b0 && rpt_tvalid === 1'b0;
+      cleared = rst_edge < RESET_VALUES_EDGE || (rpt_tdata === 64'd0 && rpt_tlast === 1'b0);
+      reset_checks++;
+      if (!closed || !cleared) begin
+        reset_output_errors++;
+        if (reset_output_errors <= 5)
+          $display("FAIL ce_tready %b rpt_tvalid %b rpt_tlast %b rpt_tdata %h after %0d edges of rst_n at cycle %0d",
+                   ce_tready, rpt_tvalid, rpt_tlast, rpt_tdata, rst_edge, cyc);
       end
-    end else
-      rst_low_edges = 0;
+    end
 
     // transfers at the last edge
     accepted = e_rst && e_ce_valid && e_ce_ready;
@@ -543,16 +579,19 @@ module nyala_pmi_tb;
   always @(negedge pclk) begin
     pcyc++;
     presetn = !prst_cmd;
-    if (!e_prst) begin
-      prst_low_edges++;
-      if (prst_low_edges >= 2 && (apb_pready !== 1'b0 || apb_irq !== 1'b0)) begin
-        reset_port_errors++;
-        if (reset_port_errors <= 5)
-          $display("FAIL apb_pready %b apb_irq %b after %0d edges of presetn at pclk cycle %0d",
-                   apb_pready, apb_irq, prst_low_edges, pcyc);
+    if (prst_edge >= PORTS_CLOSED_EDGE) begin
+      bit closed;
+      bit cleared;
+      closed = apb_pready === 1'b0 && apb_irq === 1'b0;
+      cleared = prst_edge < RESET_VALUES_EDGE || (apb_prdata === 32'd0 && apb_pslverr === 1'b0);
+      reset_checks++;
+      if (!closed || !cleared) begin
+        reset_output_errors++;
+        if (reset_output_errors <= 5)
+          $display("FAIL apb_pready %b apb_irq %b apb_pslverr %b apb_prdata %h after %0d edges of presetn at pclk cycle %0d",
+                   apb_pready, apb_irq, apb_pslverr, apb_prdata, prst_edge, pcyc);
       end
-    end else
-      prst_low_edges = 0;
+    end
   end
 
   // apb master
@@ -1476,9 +1515,12 @@ module nyala_pmi_tb;
     prst_cmd = 1'b1;
     rst_n = 1'b0;
     presetn = 1'b0;
-    rst_low_edges = 0;
-    prst_low_edges = 0;
-    reset_port_errors = 0;
+    rst_edge = 0;
+    rst_released = 0;
+    prst_edge = 0;
+    prst_released = 0;
+    reset_checks = 0;
+    reset_output_errors = 0;
     feed_hold = 1'b0;
     feed_active = 1'b0;
     feed_slot = 0;

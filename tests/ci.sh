@@ -2,35 +2,79 @@
 # each check runs whatever came before it; the last line counts them
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+out=build/${CI_BUILD:-ci}
+rm -rf "$out"
+mkdir -p "$out"
+
+# The flow keeps its eight threads on FLOW_CPUS. The function checks, and the
+# early sign-off once the design is placed, run beside it on the other cores.
+flow_cpus=${FLOW_CPUS:-0-7}
+check_cpus=${CHECK_CPUS:-8-14}
+
+# CI synthesizes and places in its own folders, so a placement made with its
+# settings never stands in for the main flow's under build/pnr. It judges no
+# slack, so global placement leaves out its timing-driven passes.
+placed=$out/pnr/6_detail_place.odb
+flow=(make FLOW_CPUS="$flow_cpus" SYNTH_DIR="$out/synth" WORK_HOME="$PWD/$out/synth" PNR_DIR="$out/pnr")
+export PLACE_TIMING_DRIVEN=0
 
 check() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "=== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo pass > "$out/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    tail -n 30 "build/ci/$name.log"
-    echo "FAIL $name"
+    echo fail > "$out/$name.status"
   fi
+  echo "$(tr a-z A-Z < "$out/$name.status") $name, $((SECONDS - start)) s"
 }
 
-check model python3 model/check_model.py
-check fourstate bash tests/fourstate/run.sh
-check signoff_function signoff run signoff/nyala_pmi.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
-check flow_place make detail_place
-check signoff_early signoff run signoff/nyala_pmi.toml --early build/pnr/6_detail_place.odb
-check floorplan make check_floorplan
+# a check on the placed database fails at once without it, rather than place again
+with_placed() {
+  if [ ! -f "$placed" ]; then
+    echo "no placed database $placed"
+    return 1
+  fi
+  "$@"
+}
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+# function checks
+(
+  check model taskset -c "$check_cpus" python3 model/check_model.py
+  check fourstate env FOURSTATE_BUILD="$out/fourstate" taskset -c "$check_cpus" bash tests/fourstate/run.sh
+  check signoff_function taskset -c "$check_cpus" signoff run signoff/nyala_pmi.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
+) &
+function_checks=$!
+
+# synthesis and the flow through detailed placement, then the checks on its database
+check flow_place taskset -c "$flow_cpus" "${flow[@]}" detail_place
+check signoff_early with_placed taskset -c "$check_cpus" signoff run signoff/nyala_pmi.toml \
+  --early "$placed" --out "$out/signoff_early" &
+early=$!
+check floorplan with_placed taskset -c "$flow_cpus" "${flow[@]}" check_floorplan
+wait $early
+wait $function_checks
+
+# count
+names=(model fourstate signoff_function flow_place signoff_early floorplan)
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "--- $name, last lines of $out/$name.log"
+    tail -n 30 "$out/$name.log" 2>/dev/null
+  fi
+done
+for name in "${names[@]}"; do
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" != pass ]; then
+    echo "failed: $name"
+  fi
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

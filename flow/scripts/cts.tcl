@@ -13,6 +13,71 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# clock gates cloned by register group
+# One gate serves every register of its enable, up to 1,594 in the scorer,
+# and the tree builder then put six buffer levels (210 ps) below it, which set
+# the insertion delay of the whole clk tree. Each large gate is cloned once for
+# each group of nearby registers, so the levels move above the gates, where
+# the tree builder balances them with the rest of the tree.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$x_span >= $y_span ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set clone_group 128
+set gate_clones 0
+set cloned_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $clone_group} continue
+  incr cloned_gates
+  set groups [split_sinks $sinks $clone_group]
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_clone$index]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr gate_clones
+    }
+    incr index
+  }
+}
+puts "cts: $cloned_gates clock gates over $clone_group registers, $gate_clones clones added"
+detailed_placement
+
 # register trees, clk and pclk
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \

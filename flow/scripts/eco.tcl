@@ -62,15 +62,80 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] == [llength [$net getITerms]])} continue
   dict set touched $name $net
 }
+# The router keeps the access points of pins that it does not route again,
+# and in the first attempt a hold buffer beside an untouched register took
+# the access of that register's scan enable pin (DRT-1231). The nets of every
+# cell beside a new, moved or resized cell are routed again too.
+set bucket_size [expr {5 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  lappend buckets([expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]) $inst
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $row_height}]
+  set y0 [expr {[$box yMin] - $row_height}]
+  set x1 [expr {[$box xMax] + $row_height}]
+  set y1 [expr {[$box yMax] + $row_height}]
+  for {set i [expr {$x0 / $bucket_size - 1}]} {$i <= $x1 / $bucket_size} {incr i} {
+    for {set j [expr {$y0 / $bucket_size - 1}]} {$j <= $y1 / $bucket_size} {incr j} {
+      if {![info exists buckets($i,$j)]} continue
+      foreach other $buckets($i,$j) {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets routed again, $neighbours of them on neighbouring cells"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
-detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# A pin that still has no access point stops the router (DRT-1231). Its net
+# is routed again from the global route, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: detailed route stopped on $pin_name, which names no instance"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  puts "eco: no access point on $pin_name, net [$net getName] routed again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 check_antennas -report_file $reports/9_eco_antennas.rpt
 
 set violations 0
