@@ -401,7 +401,10 @@ module               count  estimate  cells   flops  function
 
 The block comes to 103,937 cells (96,394 without buffers) and 12,882 um2
 of standard cells before scan replacement, against the 47,000 cells and
-6,500 um2 it was planned at. The scorer and the co-phasing unit account for
+6,500 um2 it was planned at. The planned size is therefore corrected to
+104,000 cells, beside the requirements' estimate of about 50,000. Mapping
+the unpacked arrays to registers before the flops are mapped, so that
+registers keep their array names, gives 104,722 cells. The scorer and the co-phasing unit account for
 70% of it. The scorer takes every product of its Gram matrix as a square:
 ``G12R`` and ``G12I`` come from the sums of the squares of ``a + b`` and
 ``a - jb``, less ``G11`` and ``G22``. With the two noise products of 32 by

@@ -5,9 +5,15 @@ The top-level testbench (``tb/nyala_pmi_tb.sv``) is self-checking and was
 written from the specification and the interface specification. It reads
 the cases that the reference model writes (``tests/cases/``, made by
 ``model/gen_cases.py``) and compares every report word. A stream protocol
-checker (``tb/pmi_axis_check.sv``) watches both streams in every run, and
-every run checks that no port accepts a transfer while its logic is in
-reset.
+checker (``tb/pmi_axis_check.sv``) watches both streams in every run.
+Every run also checks the outputs during each reset against the table in
+the interface specification (section Resets): edges are counted on the
+domain's own clock from the first rising edge that samples the pin low, and
+no output is judged before the edge that the table gives, so that
+gate-level runs from a random register state are judged exactly as the
+design behaves. The check was seen to fail when judged one edge early from
+some random starts of the synthesized netlist, and on an RTL copy whose
+report output gate ignores the reset.
 
 Runs
 ----

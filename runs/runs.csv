@@ -17,3 +17,7 @@ signoff_r2,7611240,whole sign-off run (FAIL: gatesim rtl ir drc slack clocks ele
 eco_r2,f60f90c,9_eco detailed route stopped (DRT-1231 in pass 2; first attempt out of memory),+0.0006 (repair estimate),,+0.005 (repair estimate),,914 after pass 1,
 place_95dd27e,27c3bd3,6_detail_place (frozen RTL; CI path incl. floorplan check and signoff --early pass),-0.034,,,,,
 place_95dd27e_ties,8ef0696,6_detail_place with a tie cell for each load (44 ties; floorplan check passes),-0.034,,,,,
+place_r3,020777e,6_detail_place (canonicalized synthesis: 104,722 cells),-0.108,-2.462,,,,
+cts_r3_base,020777e + tree stage of efa2a62,7_cts tree built (no gate cloning; stopped before repair),-0.150,-25.615,-0.056,,,14109.9
+cts_r3_clone64,020777e + clone group 64,7_cts tree built (89 clones; stopped before repair),-0.234,-27.509,-0.068,,,14130.5
+cts_r3,537cccc,7_cts (21 clones of 13 gates over 128 registers),+0.005,0.000,+0.009 FF,,,14605.1
