@@ -141,6 +141,7 @@ check_floorplan: $(PNR_DIR)/6_detail_place.odb
 clean_pnr:
 	rm -rf $(PNR_DIR)
 include flow/backend.mk
+include flow/leakage.mk
 
 
 # sign-off: the whole flow, the command with a record of its figures, then

@@ -21,3 +21,6 @@ place_r3,020777e,6_detail_place (canonicalized synthesis: 104,722 cells),-0.108,
 cts_r3_base,020777e + tree stage of efa2a62,7_cts tree built (no gate cloning; stopped before repair),-0.150,-25.615,-0.056,,,14109.9
 cts_r3_clone64,020777e + clone group 64,7_cts tree built (89 clones; stopped before repair),-0.234,-27.509,-0.068,,,14130.5
 cts_r3,537cccc,7_cts (21 clones of 13 gates over 128 registers),+0.005,0.000,+0.009 FF,,,14605.1
+grt_r3,537cccc,8_global_route (no overflow; 743 mm of wire),-0.008,-0.273,+0.010,0,,14632.0
+route_r3,537cccc,9_detail_route (0 violations after 1h16m at 8 threads; peak 35.5 GB),-0.016 (extracted),-0.189,-0.011 FF (extracted),0,0,14632.0
+signoff_r3,537cccc (make ECO=0),whole sign-off run (FAIL: slack clocks rebuilt and four stale pending rows; rtl open),-0.0156,-0.189,-0.0078 FF,0,0 router; 0 judged DRC,14632.0

@@ -1,0 +1,65 @@
+# the leakage ECO: the final database with cells moved to a higher threshold voltage in place
+include = ["signoff/nyala_pmi.limits.toml", "signoff/nyala_pmi.power.toml"]
+design = "design.json"
+patience = 4
+
+# the flow's databases; another folder may be named with -D pnr=...
+[vars]
+pnr = "build/pnr"
+
+# the swaps keep the logic, so equivalence is against the same synthesized netlist
+[files]
+synth = "build/synth/nyala_pmi.v"
+odb = "$pnr/11_leakage_eco.odb"
+gds = "$pnr/11_leakage_eco.gds"
+
+# a swap changes only a cell's flavour: no cell moves, no pin or wire changes, and the clock tree is left alone
+[frozen]
+start = "$pnr/10_final.odb"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the leakage ECO swaps LVT cells to RVT and SLVT cells to LVT with swapMaster, between twins of the same footprint"
+
+# leakage at the sign-off's typical corner, recorded against the closed database's
+[[goal]]
+figure = "leakage_power_mw"
+
+# plain-write models: the kit's OR each write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nyala_pmi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nyala_pmi_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are inserted after synthesis; the functional mode holds scan_en at 0"
+
+# crossings between clk and pclk (specification, Clocks, resets and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.done_ack", "u_apb_regs.enable", "u_apb_regs.snap_ack", "u_sequencer.done_req", "u_sequencer.snap_req"]
+reason = "ENABLE and the four-phase request and acknowledge levels of the snapshot and done handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.done_err"]
+to = ["u_apb_regs.irq_status", "u_apb_regs.status_error"]
+reason = "the report's error flag, held with the done request and taken on the APB side only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snap_data"]
+reason = "the configuration holding register, which changes only while no snapshot request is high and is sampled by the core once the synchronized acknowledge rises"
