@@ -11,12 +11,10 @@ mkdir -p "$out"
 flow_cpus=${FLOW_CPUS:-0-7}
 check_cpus=${CHECK_CPUS:-8-14}
 
-# CI synthesizes and places in its own folders, so a placement made with its
-# settings never stands in for the main flow's under build/pnr. It judges no
-# slack, so global placement leaves out its timing-driven passes.
+# CI synthesizes and places in its own folders, so that its placement never
+# stands in for the main flow's under build/pnr
 placed=$out/pnr/6_detail_place.odb
 flow=(make FLOW_CPUS="$flow_cpus" SYNTH_DIR="$out/synth" WORK_HOME="$PWD/$out/synth" PNR_DIR="$out/pnr")
-export PLACE_TIMING_DRIVEN=0
 
 check() {
   local name=$1

@@ -110,14 +110,26 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets routed again, $neighbours of them on neighbouring cells"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
+# Access points were found for the placement of the first route. Legalising
+# the repair moves neighbours, and in the second attempt the router stopped
+# in its third pass on a register's D pin beside them (DRT-1231), so access
+# is computed again for the placement as it now stands.
+pin_access
+
 # A pin that still has no access point stops the router (DRT-1231). Its net
-# is routed again from the global route, at most three times.
+# is routed again from the global route, at most three times. Where the
+# message does not name the pin, access is computed again before the retry.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] && ![string match {*does not have access point*} $message]} {
     error "eco: detailed route stopped: $message"
+  }
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    puts "eco: detailed route stopped on a pin without access point, access computed again"
+    pin_access
+    continue
   }
   set split [string last / $pin_name]
   set inst_name [string range $pin_name 0 [expr {$split - 1}]]

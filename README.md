@@ -26,7 +26,7 @@ peak of 35.5 GB), and the whole sign-off run on it ended in
 `SIGNOFF FAIL`: 21 checks passed, and slack, clock slew and the rebuilt views failed, with rtl open. Its failures in gatesim, ir, drc and electrical were only the first run's pending rows, which the command reports once their checks pass; those rows are gone (record: `runs/signoff_r3.rst`, figures: `runs/signoff.csv`).
 Every miss stands in `signoff/pending`. The ECO stage, which repairs the
 last setup and hold misses on the routed database, was run beside the
-sign-off run in a copy of the build folder, but its detailed route had not ended when these results were written, so every figure below is from the routed database without it.
+sign-off run in a copy of the build folder and stopped in its detailed route (`runs/eco_r3.rst`), so every figure below is from the routed database without it.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
@@ -42,13 +42,13 @@ sign-off run in a copy of the build folder, but its detailed route had not ended
 | electrical | no slew, capacitance or fanout miss | none | sign-off `electrical`, run `signoff_r3` | met |
 | port skew | at most 50 ps at port registers | met in both modes | sign-off `clocks`, run `signoff_r3` | met |
 | clock slew | at most 60 ps at TT | 69.0 ps at 23 of 9,052 pins (`u_coeff_gen`) | sign-off `clocks`, run `signoff_r3` | missed |
-| clock tree | skew at most 100 ps, insertion at most 450 ps at SS | @@CLOCK@@ | `tests/clock/check_clock.tcl` on the sign-off run's SS parasitics | @@CLOCK_STATE@@ |
+| clock tree | skew at most 100 ps, insertion at most 450 ps at SS | `clk` 328.9 to 446.8 ps, skew 117.9 ps; `pclk` 150.9 to 196.5 ps, skew 45.6 ps | `tests/clock/check_clock.tcl` on the sign-off run's SS parasitics | insertion met, `clk` skew missed |
 | starting utilization | 52% over the L | 51.9% at the floorplan; floorplan check passes | `tests/floorplan` | met |
 | SLVT share | at most 28% of cells | 2.8% routed | `tests/vt/check_vt.tcl`, run `signoff_r3` | met |
 | RVT share after the leakage ECO | at least 35% | not run on a routed database | | open |
 | static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.94% | sign-off `ir`, run `signoff_r3` | met |
 | power | none | 53.5 mW on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r3` | recorded |
-| scan | 32 chains of at most 500 flops | @@SCAN@@ | own checks of run `signoff_r3` | @@SCAN_STATE@@ |
+| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the routed netlist | own checks of run `signoff_r3` | met |
 | routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | sign-off `routing`, `lvs`, run `signoff_r3` | met |
 | DRC | clean | no judged marker in the 103 of 512 windows that the deck ran on; the grid's M6 width markers are gone | sign-off `drc`, run `signoff_r3` | met |
 
@@ -113,9 +113,12 @@ Open:
 * Setup (-15.6 ps at SS on 24 endpoints) and hold (-7.8 ps at FF on 39,
   -3.0 ps at TT, -1.6 ps at SS) on the routed database without the ECO. The
   ECO stage is in the default chain and routes again the nets of every cell
-  beside a changed one, the cause of the earlier DRT-1231 stop; its run beside sign-off had not finished its detailed route when this was written (`runs/signoff_r3.rst`).
+  beside a changed one. Its run beside sign-off stopped again with DRT-1231,
+  in the router's third pass, on a register D pin beside the repair; the
+  stage now computes pin access again after legalising and retries, which
+  has not run yet (`runs/eco_r3.rst`).
 * Clock slew of 69.0 ps at TT at 23 clock pins of `u_coeff_gen` (limit 60).
-* The `clk` tree @@CLOCK_OPEN@@
+* The `clk` tree meets the insertion limit (446.8 ps against 450) but not the skew limit (117.9 ps against 100), on the sign-off run's SS parasitics (`tests/clock/check_clock.tcl`).
 * The RTL comparison: 10 registers of `u_sequencer` differ (672 before
   registers kept their array names), since synthesis recodes its phase
   register and drops constant bits of the scorer's `s2_noise_sum`.
