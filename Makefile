@@ -144,10 +144,12 @@ include flow/backend.mk
 include flow/leakage.mk
 
 
-# sign-off: the whole flow, the command with a record of its figures, then
-# the project's own checks; both always run
+# sign-off: the whole flow and the leakage ECO, the command on both
+# databases with a record of their figures, then the project's own checks;
+# all always run
 .PHONY: signoff
-signoff: gds views
+signoff: gds views leakage_gds leakage_report
 	signoff run signoff/$(DESIGN).toml --record; status=$$?; \
+	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
 	tests/signoff_checks.sh || status=1; \
 	exit $$status

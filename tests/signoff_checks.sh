@@ -50,6 +50,10 @@ check_bad floorplan_bad env STAGE_INPUT=build/checks/damaged.odb openroad -no_in
 check vt env STAGE_INPUT=$final openroad -no_init -exit tests/vt/check_vt.tcl
 check_bad vt_bad env STAGE_INPUT=$final SLVT_MAX=0.5 openroad -no_init -exit tests/vt/check_vt.tcl
 
+# the leakage ECO's RVT floor, which the closed database does not meet
+check vt_eco make PNR_DIR=$pnr check_vt_eco
+check_bad vt_eco_bad env STAGE_INPUT=$final RVT_MIN=35 openroad -no_init -exit tests/vt/check_vt.tcl
+
 # at SS on the sign-off run's extracted parasitics, which must be there
 if [ -n "$spef" ]; then
   check clock env STAGE_INPUT=$final SPEF=$spef openroad -no_init -exit tests/clock/check_clock.tcl

@@ -45,7 +45,7 @@ sign-off run in a copy of the build folder and stopped in its detailed route (`r
 | clock tree | skew at most 100 ps, insertion at most 450 ps at SS | `clk` 328.9 to 446.8 ps, skew 117.9 ps; `pclk` 150.9 to 196.5 ps, skew 45.6 ps | `tests/clock/check_clock.tcl` on the sign-off run's SS parasitics | insertion met, `clk` skew missed |
 | starting utilization | 52% over the L | 51.9% at the floorplan; floorplan check passes | `tests/floorplan` | met |
 | SLVT share | at most 28% of cells | 2.8% routed | `tests/vt/check_vt.tcl`, run `signoff_r3` | met |
-| RVT share after the leakage ECO | at least 35% | not run on a routed database | | open |
+| RVT share after the leakage ECO | at least 35% | 0.1% routed; the ECO reached 20.5% in its first round and had not finished | `flow/scripts/leakage_eco.tcl` log on the database of run `signoff_r3` | open |
 | static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.94% | sign-off `ir`, run `signoff_r3` | met |
 | power | none | 53.5 mW on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r3` | recorded |
 | scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the routed netlist | own checks of run `signoff_r3` | met |
@@ -127,9 +127,11 @@ Open:
   of the earlier disagreement on hold between the views' report and
   sign-off was found and fixed (`runs/views_hold.rst`).
 * The leakage ECO (`flow/leakage.mk`, `flow/scripts/leakage_eco.tcl`,
-  `signoff/nyala_pmi_eco.toml`) is written but has not run on a routed
-  database, so the RVT share, the Vt and leakage report and release 1.0 are
-  not done.
+  `signoff/nyala_pmi_eco.toml`) was started on the routed database of run
+  `signoff_r3`, which does not meet timing, and had reached 20.5% RVT after
+  its first round when these results were written. Sign-off on its
+  configuration, the table after the ECO (`doc/vt_leakage.rst`), the
+  hand-off views and release 1.0 are not done.
 * Size: 104,722 cells synthesized, within the corrected plan of 104,000
   that the sign-off size check allows 1.5 times, and about twice the
   requirements' estimate of 50,000.
@@ -197,5 +199,6 @@ configures in `signoff/nyala_pmi.toml` and does not copy or wrap. Only a
 | `make synth`, `make detail_place`, `make placed` | synthesis, the flow through placement, the placed report and picture |
 | `make cts global_route detail_route eco final gds views` | the back end and the hand-off views; the ECO stage runs before the final stage unless `ECO=0` is given |
 | `make views_commit` | copies the LEF abstract and both Liberty models into `views/`, which sign-off compares with the rebuilt ones |
+| `make leakage_eco`, `make leakage_gds`, `make leakage_report`, `make check_vt_eco` | the leakage ECO on the final database, its GDS, the Vt and leakage table of both databases, and the RVT floor on the ECO database |
 | `make routed_image`, `make power_sources` | the routed picture from the GDS, the IR feed points from the grid |
-| `make signoff` | the whole flow from a clean checkout, the full sign-off run with `--record`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift, floorplan and utilization over the L, Vt shares, clock skew and insertion), each also on a bad input |
+| `make signoff` | the whole flow and the leakage ECO from a clean checkout, the full sign-off run with `--record` on `signoff/nyala_pmi.toml` and `signoff/nyala_pmi_eco.toml`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift, floorplan and utilization over the L, Vt shares, clock skew and insertion), each also on a bad input |
