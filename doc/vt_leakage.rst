@@ -34,10 +34,31 @@ standard cells  113,257         14,632.0           155.927
 macros          6               7,373.5            773.400
 ==============  =======  =====  ==========  =====  ============  =====
 
-The leakage ECO on this database had swapped 23,097 cells in its first
-round (RVT 20.5%, with one swap taken back for hold) when this table was
-written, and had not finished, so the table after the ECO is not yet
-given.
+After the leakage ECO (``11_leakage_eco.odb``, 39,485 cells swapped in
+four rounds, 941 s, no cell moved and no net routed again):
+
+==============  =======  =====  ==========  =====  ============  =====
+flavour         cells    %      area um2    %      leakage uW    %
+==============  =======  =====  ==========  =====  ============  =====
+LVT             70,442   62.2   9,250.4     63.2   74.909        63.6
+RVT             39,640   35.0   4,915.2     33.6   4.437         3.8
+SLVT            3,175    2.8    466.3       3.2    38.443        32.6
+standard cells  113,257         14,632.0           117.788
+macros          6               7,373.5            773.400
+==============  =======  =====  ==========  =====  ============  =====
+
+Standard-cell leakage at TT falls by 24.5%, from 155.9 to 117.8 uW. The
+3,175 SLVT cells stay, since none had the slack to go back to LVT, and they
+now carry a third of the standard-cell leakage. The stage's own timing, on
+the same parasitics with hold timed with ``scan_en`` free::
+
+    before: ss setup -15.6 hold -6.9 ps, ff setup 245.0 hold -12.4 ps
+    after:  ss setup -15.3 hold 0.2 ps, ff setup 245.0 hold -6.7 ps
+
+No figure got worse, and the setup miss of the database it started from
+remains. The own Vt check with the RVT floor (``make check_vt_eco``) passes on
+it. Sign-off has not yet been run on the ECO configuration
+(``signoff/nyala_pmi_eco.toml``).
 
 The macro leakage comes from the SRAMs' Liberty views, which exist only at
 the typical corner, so the macro figure and the totals that include it are

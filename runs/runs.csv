@@ -25,3 +25,4 @@ grt_r3,537cccc,8_global_route (no overflow; 743 mm of wire),-0.008,-0.273,+0.010
 route_r3,537cccc,9_detail_route (0 violations after 1h16m at 8 threads; peak 35.5 GB),-0.016 (extracted),-0.189,-0.011 FF (extracted),0,0,14632.0
 signoff_r3,537cccc (make ECO=0),whole sign-off run (FAIL: slack clocks rebuilt and four stale pending rows; rtl open),-0.0156,-0.189,-0.0078 FF,0,0 router; 0 judged DRC,14632.0
 eco_r3,537cccc,9_eco detailed route stopped (DRT-1231 in pass 2 of the reroute; 6264 then 1214 violations),-0.016 (start; extracted),-0.189,-0.011 FF (start; extracted),,1164 in pass 2,
+leakage_eco_r3,a0070ef,11_leakage_eco on the database of signoff_r3 (39485 swaps; RVT 35.0% SLVT 2.8%; no move or reroute),-0.0153 (stage's extraction),,-0.0067 FF (scan_en free),,,14632.0

@@ -45,7 +45,7 @@ sign-off run in a copy of the build folder and stopped in its detailed route (`r
 | clock tree | skew at most 100 ps, insertion at most 450 ps at SS | `clk` 328.9 to 446.8 ps, skew 117.9 ps; `pclk` 150.9 to 196.5 ps, skew 45.6 ps | `tests/clock/check_clock.tcl` on the sign-off run's SS parasitics | insertion met, `clk` skew missed |
 | starting utilization | 52% over the L | 51.9% at the floorplan; floorplan check passes | `tests/floorplan` | met |
 | SLVT share | at most 28% of cells | 2.8% routed | `tests/vt/check_vt.tcl`, run `signoff_r3` | met |
-| RVT share after the leakage ECO | at least 35% | 0.1% routed; the ECO reached 20.5% in its first round and had not finished | `flow/scripts/leakage_eco.tcl` log on the database of run `signoff_r3` | open |
+| RVT share after the leakage ECO | at least 35% | 35.0% (SLVT 2.8%), standard-cell leakage at TT 155.9 to 117.8 uW, on the database of run `signoff_r3`, which misses timing | `make leakage_report`, `doc/vt_leakage.rst` | met on the ECO stage's own timing; no sign-off run on it |
 | static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.94% | sign-off `ir`, run `signoff_r3` | met |
 | power | none | 53.5 mW on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r3` | recorded |
 | scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the routed netlist | own checks of run `signoff_r3` | met |
@@ -101,8 +101,8 @@ Closed by run `signoff_r3`, against the first sign-off run:
   each output only from the edge after reset assertion that the interface
   specification states (`runs/gatesim_reset.rst`);
 * the electrical limits, with a tie cell for each constant load;
-* port skew, with large clock gates cloned by register group before the
-  tree is built (`runs/cts_clone.rst`);
+* port skew, on the tree whose large clock gates are cloned by register
+  group before it is built (`runs/cts_clone.rst`);
 * IR drop, VDD 1.01% and VSS 1.94% with the bumps modelled as 16 um pads on
   the straps of their rail (specification, Power grid);
 * DRC, with M7 straps in place of the M5 to M8 via stacks
@@ -126,12 +126,12 @@ Open:
   is not yet committed and sign-off's `rebuilt` check cannot run. The cause
   of the earlier disagreement on hold between the views' report and
   sign-off was found and fixed (`runs/views_hold.rst`).
-* The leakage ECO (`flow/leakage.mk`, `flow/scripts/leakage_eco.tcl`,
-  `signoff/nyala_pmi_eco.toml`) was started on the routed database of run
-  `signoff_r3`, which does not meet timing, and had reached 20.5% RVT after
-  its first round when these results were written. Sign-off on its
-  configuration, the table after the ECO (`doc/vt_leakage.rst`), the
-  hand-off views and release 1.0 are not done.
+* The leakage ECO (`flow/leakage.mk`, `flow/scripts/leakage_eco.tcl`)
+  ran on the routed database of run `signoff_r3`, which does not meet
+  timing, and reached 35.0% RVT with no timing figure worse
+  (`doc/vt_leakage.rst`). Sign-off on its configuration
+  (`signoff/nyala_pmi_eco.toml`), the hand-off views and release 1.0 are not
+  done.
 * Size: 104,722 cells synthesized, within the corrected plan of 104,000
   that the sign-off size check allows 1.5 times, and about twice the
   requirements' estimate of 50,000.
