@@ -57,8 +57,12 @@ the same parasitics with hold timed with ``scan_en`` free::
 
 No figure got worse, and the setup miss of the database it started from
 remains. The own Vt check with the RVT floor (``make check_vt_eco``) passes on
-it. Sign-off has not yet been run on the ECO configuration
-(``signoff/nyala_pmi_eco.toml``).
+it. Of sign-off on the ECO configuration (``signoff/nyala_pmi_eco.toml``),
+only ``lock`` and ``frozen`` have run: ``frozen`` passes all 24 items
+against the routed database (logic, placement, pins, outline, clock tree
+and every routing layer kept), with 39,485 cells resized and none added,
+removed or moved, and no net routed again. The whole run is still to
+come.
 
 The macro leakage comes from the SRAMs' Liberty views, which exist only at
 the typical corner, so the macro figure and the totals that include it are

@@ -129,9 +129,9 @@ Open:
 * The leakage ECO (`flow/leakage.mk`, `flow/scripts/leakage_eco.tcl`)
   ran on the routed database of run `signoff_r3`, which does not meet
   timing, and reached 35.0% RVT with no timing figure worse
-  (`doc/vt_leakage.rst`). Sign-off on its configuration
-  (`signoff/nyala_pmi_eco.toml`), the hand-off views and release 1.0 are not
-  done.
+  (`doc/vt_leakage.rst`). Of sign-off on its configuration
+  (`signoff/nyala_pmi_eco.toml`) only `lock` and `frozen` have run, and
+  pass; the whole run, the hand-off views and release 1.0 are not done.
 * Size: 104,722 cells synthesized, within the corrected plan of 104,000
   that the sign-off size check allows 1.5 times, and about twice the
   requirements' estimate of 50,000.
