@@ -108,7 +108,10 @@ endef
 $(eval $(call stage,1_floorplan,$(NETLIST),$(SCRIPTS)/floorplan.tcl,))
 $(eval $(call stage,2_scan_replace,$(PNR_DIR)/1_floorplan.odb,$(SCRIPTS)/scan_replace.tcl,))
 $(eval $(call stage,3_pdn,$(PNR_DIR)/2_scan_replace.odb,$(SCRIPTS)/pdn.tcl,))
-$(eval $(call stage,4_global_place,$(PNR_DIR)/3_pdn.odb,$(SCRIPTS)/place.tcl,$(SCRIPTS)/timing.tcl $(FUNC_SDC)))
+# PLACE_PRE names a script sourced ahead of place.tcl: continuous integration
+# gives it place_untimed.tcl; the main flow leaves it empty.
+PLACE_PRE ?=
+$(eval $(call stage,4_global_place,$(PNR_DIR)/3_pdn.odb,$(strip $(PLACE_PRE) $(SCRIPTS)/place.tcl),$(SCRIPTS)/timing.tcl $(FUNC_SDC)))
 $(eval $(call stage,5_scan_stitch,$(PNR_DIR)/4_global_place.odb,$(SCRIPTS)/scan_stitch.tcl,))
 $(eval $(call stage,6_detail_place,$(PNR_DIR)/5_scan_stitch.odb,$(SCRIPTS)/detail_place.tcl,$(SCRIPTS)/timing.tcl $(FUNC_SDC)))
 

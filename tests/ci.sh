@@ -14,7 +14,10 @@ check_cpus=${CHECK_CPUS:-8-14}
 # CI synthesizes and places in its own folders, so that its placement never
 # stands in for the main flow's under build/pnr
 placed=$out/pnr/6_detail_place.odb
-flow=(make FLOW_CPUS="$flow_cpus" SYNTH_DIR="$out/synth" WORK_HOME="$PWD/$out/synth" PNR_DIR="$out/pnr")
+# CI places without timing-driven net weights (flow/scripts/place_untimed.tcl):
+# the stage's checks are the same, and it takes about 2 minutes instead of 20.
+flow=(make FLOW_CPUS="$flow_cpus" SYNTH_DIR="$out/synth" WORK_HOME="$PWD/$out/synth" PNR_DIR="$out/pnr"
+  PLACE_PRE=flow/scripts/place_untimed.tcl)
 
 check() {
   local name=$1

@@ -162,11 +162,15 @@ tree, routing, the ECO, the hand-off views, gate-level simulation,
 equivalence, slack at every corner on extracted parasitics, IR drop, DRC,
 LVS and the scan shift, Vt and clock checks.
 
-CI took 2,217 s at the last landing that was measured, one check after
-another. Running the function checks beside the flow is estimated to bring
-it to about 1,870 s, since global placement alone takes 1,197 s and sets
-the length; CI has not yet been timed with it. A placement without the
-timing-driven passes for CI alone is not yet in the flow.
+CI places without the placer's timing-driven net weights
+(`flow/scripts/place_untimed.tcl`, given as `PLACE_PRE` by `tests/ci.sh`);
+the stage's checks of constraints, endpoints and supplies are the same, and
+the main flow's placement is unchanged. Measured on this machine at four
+threads on the frozen netlist, CI's global placement stage took 118 s
+against 1,197 s for the timing-driven one at eight threads, and scan
+stitching, detailed placement and the floorplan check passed on its result
+(worst setup slack there -657 ps, which CI does not judge). CI took 1,864 s
+at the last landing, before this change.
 
 ## Layout of the repository
 
