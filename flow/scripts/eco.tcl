@@ -11,12 +11,34 @@ report_stage 9_eco_start
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/9_eco_start_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/9_eco_start_hold.rpt
 
+# Clock leaf nets with a slow edge at their registers. The specification
+# allows 60 ps of clock slew at TT at every register clock pin; sign-off read
+# 69 ps at TT (75 ps at SS) on the leaves below the coefficient generator's
+# clock gate, whose buffers stand beside the gate, up to 45 um from their
+# registers. Each such leaf's driver is moved to the middle of its registers,
+# so that the long wire is on its input, which drives one pin. A leaf counts
+# when a register clock pin reads more than 60 ps at SS (about 55 at TT).
+set leaf_slew_limit 60.0
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $leaf_slew_limit} continue
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      dict set leaf_drivers [$inst getName] $inst
+    }
+  }
+}
+
 # shift hops are timed for hold with scan_en free, as in the earlier stages
 unset_case_analysis [get_ports scan_en]
 set hold_worst [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
 set setup_worst [sta::worst_slack_cmd max]
-if {$setup_worst >= 0 && $hold_worst >= 0} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && [dict size $leaf_drivers] == 0} {
   puts "eco: nothing to repair"
   report_stage 9_eco
   return
@@ -35,8 +57,26 @@ foreach net [$block getNets] {
 # Buffer removal would merge two routed nets into one, so the repair only
 # resizes and adds cells, and the added cells are legalized around the rest.
 global_route -start_incremental
+dict for {name inst} $leaf_drivers {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set box [$inst getBBox]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$box getDX] / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$box getDY] / 2}]
+  puts [format "eco: clock leaf driver %s (%d registers) moved from (%.1f, %.1f) to (%.1f, %.1f) um" $name \
+    [llength $xs] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+}
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 set_dont_use $slvt_cells
 cap_slvt $slvt_limit
 unset_case_analysis [get_ports scan_en]
