@@ -156,35 +156,90 @@ global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.
 # is computed again for the placement as it now stands.
 pin_access
 
-# A pin that still has no access point stops the router (DRT-1231). Its net
-# is routed again from the global route, at most three times. Where the
-# message does not name the pin, access is computed again before the retry.
+# A pin that still has no access point stops the router (DRT-1231). The Tcl
+# error carries only the message code, so the pin is read from the stage's
+# log. In two runs on the same routed database, with different repairs,
+# the router stopped so in its third pass on the same register D pin, even
+# with access computed again after legalising. The first retry takes the wires off every net of the cells
+# within 3 um of that pin; if the router stops again, every signal wire is
+# taken off and the block is routed again from its global route.
+proc eco_blocked_pin {message} {
+  if {[regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    return $pin_name
+  }
+  set log [file join [file dirname $::reports] logs 9_eco.log]
+  if {![file readable $log]} {
+    error "eco: detailed route stopped ($message) and the stage log $log cannot be read"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $found] == 0} {
+    error "eco: detailed route stopped ($message) and the log names no pin"
+  }
+  return [lindex $found end]
+}
+
+proc eco_find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
     break
   }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] && ![string match {*does not have access point*} $message]} {
+  if {![string match *DRT-1231* $message] && ![string match {*does not have access point*} $message]} {
     error "eco: detailed route stopped: $message"
   }
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    puts "eco: detailed route stopped on a pin without access point, access computed again"
-    pin_access
-    continue
+  if {$attempt >= 3} {
+    error "eco: detailed route stopped on a pin without access point in attempt $attempt: $message"
   }
+  set pin_name [eco_blocked_pin $message]
   set split [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
+  set inst [eco_find_inst [string range $pin_name 0 [expr {$split - 1}]]]
   if {$inst eq "NULL"} {
     error "eco: detailed route stopped on $pin_name, which names no instance"
   }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  puts "eco: no access point on $pin_name, net [$net getName] routed again"
   global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set cleared 0
+  if {$attempt == 1} {
+    set window [expr {3 * $dbu}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $window}]
+    set y0 [expr {[$box yMin] - $window}]
+    set x1 [expr {[$box xMax] + $window}]
+    set y1 [expr {[$box yMax] + $window}]
+    set nets [dict create]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: no access point on $pin_name, $cleared nets of the cells within 3 um routed again"
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: no access point on $pin_name again, all $cleared signal nets routed again from the global route"
   }
   global_route -end_incremental
 }
