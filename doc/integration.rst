@@ -212,27 +212,29 @@ to the chip's budget. The SRAMs are counted at 4 mW for each 256x128 and
 1 mW for the 256x32, figures set by the specification rather than taken
 from a memory model.
 
-The figures of the final run are not yet measured. They come from the whole
-sign-off run of the frozen RTL (commit 95dd27e) on the final database, and
-are entered in the table under that run's name from the run table.
+The figures below are from the whole sign-off run ``signoff_r3`` on the
+routed database of the frozen RTL (commit 537cccc, built with ``make ECO=0``,
+so without the timing ECO), and, for comparison, from the first whole
+sign-off run ``signoff_r2`` on the older netlist of commit 0b40c28. Clock
+figures come from the project's clock check (``tests/clock/check_clock.tcl``)
+on each run's SS parasitics.
 
-=====================================  ======  =====================  ==============================
-figure                                 limit   final run (not run)    earlier run ``signoff_r2``
-=====================================  ======  =====================  ==============================
-power at SS on the sustained workload  none    not measured           54.06 mW
-static IR drop on ``VDD``              3%      not measured           not in its run record
-static IR drop on ``VSS``              3%      not measured           3.20% at ``u_ce_ram0``
-``clk`` insertion delay at SS          450 ps  not measured           348.8 to 560.0 ps
-``clk`` skew at SS                     100 ps  not measured           211.3 ps
-``pclk`` insertion delay at SS         450 ps  not measured           143.7 to 183.8 ps
-``pclk`` skew at SS                    100 ps  not measured           40.2 ps
-=====================================  ======  =====================  ==============================
+=====================================  ======  =======================  ==============================
+figure                                 limit   run ``signoff_r3``       earlier run ``signoff_r2``
+=====================================  ======  =======================  ==============================
+power at TT on the sustained workload  none    53.5 mW                  54.06 mW
+static IR drop on ``VDD``              3%      1.01%                    not in its run record
+static IR drop on ``VSS``              3%      1.94%                    3.20% at ``u_ce_ram0``
+``clk`` insertion delay at SS          450 ps  328.9 to 446.8 ps        348.8 to 560.0 ps
+``clk`` skew at SS                     100 ps  117.9 ps (missed)        211.3 ps
+``pclk`` insertion delay at SS         450 ps  150.9 to 196.5 ps        143.7 to 183.8 ps
+``pclk`` skew at SS                    100 ps  45.6 ps                  40.2 ps
+=====================================  ======  =======================  ==============================
 
-The earlier figures are from the first whole sign-off run, ``signoff_r2``,
-on the routed netlist of commit 0b40c28 (126,109 cells synthesized). That
-netlist is larger than the frozen one (103,937 cells), and its grid had no
-M7 straps. The figures show the order of magnitude only, and rest on the
-typical-only SRAM views, so they are estimates.
+The netlist of ``signoff_r2`` is larger than the frozen one (126,109 cells
+synthesized against 103,937), and its grid had no M7 straps. Both runs'
+power figures rest on the typical-only SRAM views and on the SRAM powers
+that the specification sets, so they are estimates.
 
 Scan
 ----
