@@ -44,14 +44,10 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && [dict size $leaf_drivers] == 0} {
   return
 }
 
-# cells and pin counts before the repair
+# cells before the repair
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
 # Buffer removal would merge two routed nets into one, so the repair only
@@ -76,7 +72,7 @@ dict for {name inst} $leaf_drivers {
   $inst setLocation $x $y
 }
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 set_dont_use $slvt_cells
 cap_slvt $slvt_limit
 unset_case_analysis [get_ports scan_en]
@@ -84,85 +80,50 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# every net with a new, moved or resized pin is routed again
-set touched [dict create]
+# Every signal wire is taken off and the block is routed again from its
+# global route, whose guides the incremental global route has brought up to
+# date for the changed nets. Two runs that routed again only the changed nets
+# and their neighbours stopped in the router's third pass with DRT-1231 on a
+# register D pin that no repair had touched: in its repair passes the router
+# takes a pin into a worker where an existing wire ends on it, and keeps only
+# the access points inside that worker, so a wire that ends away from the
+# pin's present access points can leave it none. A route from the guides has
+# no such wires. Its passes also cost no more than those of the partial
+# route, whose first passes visit the whole block all the same (about 21
+# minutes each). The setup margin above allows for the rerouted wires.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    incr changed
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] == [llength [$net getITerms]])} continue
-  dict set touched $name $net
-}
-# The router keeps the access points of pins that it does not route again,
-# and in the first attempt a hold buffer beside an untouched register took
-# the access of that register's scan enable pin (DRT-1231). The nets of every
-# cell beside a new, moved or resized cell are routed again too.
-set bucket_size [expr {5 * $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  lappend buckets([expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]) $inst
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $row_height}]
-  set y0 [expr {[$box yMin] - $row_height}]
-  set x1 [expr {[$box xMax] + $row_height}]
-  set y1 [expr {[$box yMax] + $row_height}]
-  for {set i [expr {$x0 / $bucket_size - 1}]} {$i <= $x1 / $bucket_size} {incr i} {
-    for {set j [expr {$y0 / $bucket_size - 1}]} {$j <= $y1 / $bucket_size} {incr j} {
-      if {![info exists buckets($i,$j)]} continue
-      foreach other $buckets($i,$j) {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again, $neighbours of them on neighbouring cells"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+# A net keeps its wires only where it has no guide to be routed from; the
+# count is printed, and is expected to be zero.
+set cleared 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: $changed cells new, moved or resized; $cleared signal nets routed again from the global route, $kept kept their wires for want of a guide"
 
-# Access points were found for the placement of the first route. Legalising
-# the repair moves neighbours, and in the second attempt the router stopped
-# in its third pass on a register's D pin beside them (DRT-1231), so access
-# is computed again for the placement as it now stands.
+# Access points are computed for the placement as it now stands.
 pin_access
 
 # A pin that still has no access point stops the router (DRT-1231). The Tcl
 # error carries only the message code, so the pin is read from the stage's
-# log. In two runs on the same routed database, with different repairs,
-# the router stopped so in its third pass on the same register D pin, even
-# with access computed again after legalising. The first retry takes the wires off every net of the cells
-# within 3 um of that pin; if the router stops again, every signal wire is
-# taken off and the block is routed again from its global route.
+# log. The first retry takes the wires off every net of the cells within 3 um
+# of that pin and routes again; on a second stop every signal wire is taken
+# off again and the block is routed from its global route; a third stops the
+# stage.
 proc eco_blocked_pin {message} {
   if {[regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
     return $pin_name
