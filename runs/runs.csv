@@ -26,3 +26,8 @@ route_r3,537cccc,9_detail_route (0 violations after 1h16m at 8 threads; peak 35.
 signoff_r3,537cccc (make ECO=0),whole sign-off run (FAIL: slack clocks rebuilt and four stale pending rows; rtl open),-0.0156,-0.189,-0.0078 FF,0,0 router; 0 judged DRC,14632.0
 eco_r3,537cccc,9_eco detailed route stopped (DRT-1231 in pass 2 of the reroute; 6264 then 1214 violations),-0.016 (start; extracted),-0.189,-0.011 FF (start; extracted),,1164 in pass 2,
 leakage_eco_r3,a0070ef,11_leakage_eco on the database of signoff_r3 (39485 swaps; RVT 35.0% SLVT 2.8%; no move or reroute),-0.0153 (stage's extraction),,-0.0067 FF (scan_en free),,,14632.0
+eco_r3b,c5edae9,9_eco detailed route stopped (DRT-1231 on the same register D pin in pass 2 of the partial reroute; 6730 then 1282 violations),+0.005 (stage's extraction after repair),,+0.005 (stage's extraction after repair),,1282 in pass 2,
+place_r4,ca7b393 (empty build folder),6_detail_place (synthesis keeps state encoding: 104,528 cells),-0.1375,,,,,
+cts_r4,ca7b393,7_cts (cloned gates; setup and hold repaired),0.000,0.000,+0.010 FF,,,14568.3
+grt_r4,ca7b393,8_global_route (no overflow; 741 mm of wire),-0.004,-0.023,+0.010 FF,0,,14605.4
+route_r4,ca7b393,9_detail_route (0 violations after 1h28m at 8 threads; peak 35.4 GB),0.000 (extracted),0.000,-0.0004 FF (extracted),0,0,14605.4

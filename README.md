@@ -170,7 +170,11 @@ threads on the frozen netlist, CI's global placement stage took 118 s
 against 1,197 s for the timing-driven one at eight threads, and scan
 stitching, detailed placement and the floorplan check passed on its result
 (worst setup slack there -657 ps, which CI does not judge). CI took 1,864 s
-at the last landing, before this change.
+at the landing before this change. With it, `tests/ci.sh` took 914 s on this
+machine at commit ca7b393 (run `ci_time`: flow through detailed placement
+728 s on four cores beside a main-flow placement on eight, the function
+checks 635 s beside it, the early sign-off 186 s and the floorplan check
+26 s after it); the time of the landing's own CI run is not yet known.
 
 ## Layout of the repository
 
