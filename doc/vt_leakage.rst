@@ -15,54 +15,56 @@ compares all 212 families), so a swap needs no new wiring.
 Shares and leakage
 ------------------
 
-Figures from ``tests/vt/leakage_report.tcl`` at TT, with the same input activity (0.1 toggles a cycle, duty 0.5, not the workload's) and the
-final database's extracted parasitics for both databases.
-Fill, tap and decap cells are not counted. The database is the routed
-database of run ``signoff_r3`` (commit 537cccc, without the timing ECO),
-which does not meet timing, so the leakage ECO ran on the best routed
-database and not on a closed one.
+Figures from ``tests/vt/leakage_report.tcl`` at TT (``make leakage_report``),
+with the same input activity (0.1 toggles a cycle, duty 0.5, not the
+workload's) and the final database's extracted parasitics for both
+databases. Fill, tap and decap cells are not counted. The databases are
+those of run ``r4`` (commit ca7b393, built from an empty build folder, with
+the timing ECO in the chain); the sign-off runs on them are
+``signoff_r4`` and ``signoff_r4_eco``.
 
-Routed database of run ``signoff_r3`` (``10_final.odb``):
+Final database of run ``r4`` (``10_final.odb``):
 
 ==============  =======  =====  ==========  =====  ============  =====
 flavour         cells    %      area um2    %      leakage uW    %
 ==============  =======  =====  ==========  =====  ============  =====
-LVT             109,927  97.1   14,125.0    96.5   117.444       75.3
+LVT             107,913  95.4   13,850.1    94.8   114.949       65.7
 RVT             155      0.1    40.7        0.3    0.041         0.0
-SLVT            3,175    2.8    466.3       3.2    38.443        24.7
-standard cells  113,257         14,632.0           155.927
+SLVT            5,076    4.5    718.4       4.9    60.057        34.3
+standard cells  113,144         14,609.1           175.046
 macros          6               7,373.5            773.400
 ==============  =======  =====  ==========  =====  ============  =====
 
-After the leakage ECO (``11_leakage_eco.odb``, 39,485 cells swapped in
-four rounds, 941 s, no cell moved and no net routed again):
+After the leakage ECO (``11_leakage_eco.odb``, 39,446 cells swapped in
+four rounds, stage time 1,265 s on seven cores, no cell moved and no net
+routed again):
 
 ==============  =======  =====  ==========  =====  ============  =====
 flavour         cells    %      area um2    %      leakage uW    %
 ==============  =======  =====  ==========  =====  ============  =====
-LVT             70,442   62.2   9,250.4     63.2   74.909        63.6
-RVT             39,640   35.0   4,915.2     33.6   4.437         3.8
-SLVT            3,175    2.8    466.3       3.2    38.443        32.6
-standard cells  113,257         14,632.0           117.788
+LVT             68,467   60.5   8,932.9     61.1   72.011        52.7
+RVT             39,601   35.0   4,957.8     33.9   4.478         3.3
+SLVT            5,076    4.5    718.4       4.9    60.057        44.0
+standard cells  113,144         14,609.1           136.545
 macros          6               7,373.5            773.400
 ==============  =======  =====  ==========  =====  ============  =====
 
-Standard-cell leakage at TT falls by 24.5%, from 155.9 to 117.8 uW. The
-3,175 SLVT cells stay, since none had the slack to go back to LVT, and they
-now carry a third of the standard-cell leakage. The stage's own timing, on
-the same parasitics with hold timed with ``scan_en`` free::
+Standard-cell leakage at TT falls by 22.0%, from 175.0 to 136.5 uW. The
+5,076 SLVT cells stay, since none had the slack to go back to LVT, and they
+now carry 44% of the standard-cell leakage. The stage's own timing, on the
+final database's parasitics with hold timed with ``scan_en`` free::
 
-    before: ss setup -15.6 hold -6.9 ps, ff setup 245.0 hold -12.4 ps
-    after:  ss setup -15.3 hold 0.2 ps, ff setup 245.0 hold -6.7 ps
+    before: ss setup 9.3 hold 11.2 ps, ff setup 261.1 hold -0.3 ps
+    after:  ss setup 11.2 hold 11.5 ps, ff setup 261.1 hold 2.2 ps
 
-No figure got worse, and the setup miss of the database it started from
-remains. The own Vt check with the RVT floor (``make check_vt_eco``) passes on
-it. Of sign-off on the ECO configuration (``signoff/nyala_pmi_eco.toml``),
-only ``lock`` and ``frozen`` have run: ``frozen`` passes all 24 items
-against the routed database (logic, placement, pins, outline, clock tree
-and every routing layer kept), with 39,485 cells resized and none added,
-removed or moved, and no net routed again. The whole run is still to
-come.
+No figure got worse; one swap was taken back for hold in the third round.
+The figures that sign-off reads on both databases are in the README and in
+the run record ``runs/signoff_r4.rst``.
+
+The earlier run ``signoff_r3`` (commit 537cccc, without the timing ECO,
+which missed setup by 15.6 ps) gave 155.9 uW before and 117.8 uW after
+39,485 swaps, at 2.8% SLVT; the larger SLVT share of run ``r4`` (4.5%) comes
+from the setup repair of its clock tree and global route stages.
 
 The macro leakage comes from the SRAMs' Liberty views, which exist only at
 the typical corner, so the macro figure and the totals that include it are
