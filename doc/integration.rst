@@ -212,29 +212,32 @@ to the chip's budget. The SRAMs are counted at 4 mW for each 256x128 and
 1 mW for the 256x32, figures set by the specification rather than taken
 from a memory model.
 
-The figures below are from the whole sign-off run ``signoff_r3`` on the
-routed database of the frozen RTL (commit 537cccc, built with ``make ECO=0``,
-so without the timing ECO), and, for comparison, from the first whole
-sign-off run ``signoff_r2`` on the older netlist of commit 0b40c28. Clock
-figures come from the project's clock check (``tests/clock/check_clock.tcl``)
-on each run's SS parasitics.
+The figures below are from the whole sign-off runs of run ``r4`` (commit
+ca7b393): ``signoff_r4`` on the final database and ``signoff_r4_eco`` on the
+leakage ECO database, the one to hand off. Clock figures come from the
+project's clock check (``tests/clock/check_clock.tcl``) on the SS parasitics
+of ``signoff_r4``; the leakage ECO keeps every clock tree cell. The earlier
+run ``signoff_r3`` (commit 537cccc, without the timing ECO) is beside them.
 
-=====================================  ======  =======================  ==============================
-figure                                 limit   run ``signoff_r3``       earlier run ``signoff_r2``
-=====================================  ======  =======================  ==============================
-power at TT on the sustained workload  none    53.5 mW                  54.06 mW
-static IR drop on ``VDD``              3%      1.01%                    not in its run record
-static IR drop on ``VSS``              3%      1.94%                    3.20% at ``u_ce_ram0``
-``clk`` insertion delay at SS          450 ps  328.9 to 446.8 ps        348.8 to 560.0 ps
-``clk`` skew at SS                     100 ps  117.9 ps (missed)        211.3 ps
-``pclk`` insertion delay at SS         450 ps  150.9 to 196.5 ps        143.7 to 183.8 ps
-``pclk`` skew at SS                    100 ps  45.6 ps                  40.2 ps
-=====================================  ======  =======================  ==============================
+=====================================  ======  ==========================  ======================
+figure                                 limit   run ``r4``                  run ``signoff_r3``
+=====================================  ======  ==========================  ======================
+power at TT on the sustained workload  none    53.4 mW (53.1 after ECO)    53.5 mW
+static IR drop on ``VDD``              3%      1.22%                       1.01%
+static IR drop on ``VSS``              3%      1.93% (1.92% after ECO)     1.94%
+``clk`` insertion delay at SS          450 ps  334.5 to 456.8 ps (missed)  328.9 to 446.8 ps
+``clk`` skew at SS                     100 ps  122.3 ps (missed)           117.9 ps (missed)
+``pclk`` insertion delay at SS         450 ps  153.8 to 193.4 ps           150.9 to 196.5 ps
+``pclk`` skew at SS                    100 ps  39.7 ps                     45.6 ps
+=====================================  ======  ==========================  ======================
 
-The netlist of ``signoff_r2`` is larger than the frozen one (126,109 cells
-synthesized against 103,937), and its grid had no M7 straps. Both runs'
-power figures rest on the typical-only SRAM views and on the SRAM powers
-that the specification sets, so they are estimates.
+Both runs' power figures rest on the typical-only SRAM views and on the
+SRAM powers that the specification sets, so they are estimates. Sign-off's
+own clock checks, port skew at the port registers and clock slew at TT,
+pass on both databases of run ``r4``; the ``clk`` skew and insertion
+limits above are the specification's and are missed, so an integrator
+should budget the ``clk`` latency from the block's timing views rather
+than from the limit.
 
 Scan
 ----

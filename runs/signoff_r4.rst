@@ -48,7 +48,7 @@ clock slew, TT  69.0 ps at 23 pins              passes                          
 rtl             10 registers differ (open)      passes (7 of 7)                 passes (7 of 7)
 rebuilt         no views                        passes                          not applicable (no views listed)
 frozen          not applicable                  not applicable                  passes (24 of 24)
-IR drop         VDD 1.01%, VSS 1.94%            VDD 1.22%, VSS 1.93%            passes
+IR drop         VDD 1.01%, VSS 1.94%            VDD 1.22%, VSS 1.93%            VDD 1.22%, VSS 1.92%
 power, TT       53.5 mW                         53.4 mW                         53.1 mW
 drc             passes                          passes                          passes
 ==============  ==============================  ==============================  ==============================

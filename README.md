@@ -14,43 +14,58 @@ AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, signed off at
 The L-shaped outline leaves the north-east notch to the channel estimator.
 The channel SRAMs and the projection SRAM stand on the south edge of the
 west part, the power SRAM in the south-east corner. The picture shows the
-signal layers M2 to M7 of the routed frozen netlist (run `signoff_r3`),
-with the grid's M7 straps among them.
+signal layers M2 to M7 of the final database of run `r4`, with the grid's
+M7 straps among them (`make routed_image`).
 
 ## Targets and results
 
-The block is not signed off. The frozen RTL (95dd27e) went through the
-whole flow at commit 537cccc with `make ECO=0 gds` (synthesis 104,722
-cells, 113,257 cells routed, detailed route clean after 1 h 16 min at a
-peak of 35.5 GB), and the whole sign-off run on it ended in
-`SIGNOFF FAIL`: 21 checks passed, and slack, clock slew and the rebuilt views failed, with rtl open. Its failures in gatesim, ir, drc and electrical were only the first run's pending rows, which the command reports once their checks pass; those rows are gone (record: `runs/signoff_r3.rst`, figures: `runs/signoff.csv`).
-Every miss stands in `signoff/pending`. The ECO stage, which repairs the
-last setup and hold misses on the routed database, was run beside the
-sign-off run in a copy of the build folder and stopped in its detailed route (`runs/eco_r3.rst`), so every figure below is from the routed database without it.
+Release 1.0 is the design and flow of commit ca7b393: run `r4` built it
+from an empty build folder with the stages of `make signoff` (`make gds`,
+`make views`, `make views_commit`, `make leakage_gds leakage_report`, then
+`signoff run --record` on both configurations and `tests/signoff_checks.sh`;
+`runs/r4.rst`). Later commits add only the committed views, the pending list and the records
+and documents of that run.
+
+* The leakage ECO database (`signoff/nyala_pmi_eco.toml`, the database to
+  hand off) gives **SIGNOFF PASS** (29 checks pass, none fails) in run `signoff_r4_eco`.
+* The final database before the leakage ECO (`signoff/nyala_pmi.toml`)
+  gives **SIGNOFF FAIL** (28 checks pass) in run `signoff_r4`: every check passes
+  but slack, where hold at FF misses by 0.28 ps on one scan hop.
+* The project's own checks (`tests/signoff_checks.sh`) pass 12 of 13: the
+  clock check fails on `clk` skew (122.3 ps against 100) and insertion
+  (456.8 ps against 450). The leakage ECO keeps the clock tree cells, so it
+  does not change the tree.
+
+So the block is **not signed off as a whole**: see "What is closed and what
+is open". Figures below are from run `r4` unless another run is named.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| function | bit-exact with the model | every report of the 19 generated cases bit-exact, 8 bench runs | sign-off `bench`, run `signoff_r3` | met |
-| gate-level simulation | bench passes on both netlists from random starts | every run passes on the synthesized and the routed netlist, from three random starts and from all ones | sign-off `gatesim`, run `signoff_r3` | met |
-| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal, run `signoff_r3` | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off `coverage`, run `signoff_r3` | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` at 537cccc | met |
-| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 104,722 cells synthesized | sign-off `size`, run `signoff_r3` | met against the plan, twice the estimate |
-| outline | die at most 50,926 um2 | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, run `signoff_r3` | met |
-| core clock, setup | 1.0 GHz at SS | -15.6 ps on 24 endpoints, routed and extracted, before the ECO | sign-off `slack`, run `signoff_r3` | missed |
-| hold at SS, TT and FF | met | -1.6 ps at SS (1 endpoint), -3.0 ps at TT (6), -7.8 ps at FF (39), before the ECO | sign-off `slack`, run `signoff_r3` | missed |
-| electrical | no slew, capacitance or fanout miss | none | sign-off `electrical`, run `signoff_r3` | met |
-| port skew | at most 50 ps at port registers | met in both modes | sign-off `clocks`, run `signoff_r3` | met |
-| clock slew | at most 60 ps at TT | 69.0 ps at 23 of 9,052 pins (`u_coeff_gen`) | sign-off `clocks`, run `signoff_r3` | missed |
-| clock tree | skew at most 100 ps, insertion at most 450 ps at SS | `clk` 328.9 to 446.8 ps, skew 117.9 ps; `pclk` 150.9 to 196.5 ps, skew 45.6 ps | `tests/clock/check_clock.tcl` on the sign-off run's SS parasitics | insertion met, `clk` skew missed |
+| function | bit-exact with the model | every report of the 19 generated cases bit-exact, 8 bench runs | sign-off `bench`, runs `signoff_r4`, `signoff_r4_eco` | met |
+| gate-level simulation | bench passes on both netlists from random starts | passes | sign-off `gatesim`, runs `signoff_r4`, `signoff_r4_eco` | met |
+| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal, run `signoff_r4` | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass | sign-off `coverage`, `mutants`, run `signoff_r4` | met |
+| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 104,528 cells synthesized | sign-off `size`, run `signoff_r4` | met against the plan, twice the estimate |
+| outline | die at most 50,926 um2 | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, run `signoff_r4` | met |
+| core clock, setup | 1.0 GHz at SS | met in both databases, both modes | sign-off `slack`, runs `signoff_r4`, `signoff_r4_eco` | met |
+| hold at SS, TT and FF | met | leakage ECO database: met; final database: -0.28 ps at FF on 1 of 18,953 endpoints | sign-off `slack`, runs `signoff_r4_eco`, `signoff_r4` | met after the leakage ECO, missed by 0.28 ps before it |
+| electrical | no slew, capacitance or fanout miss | none | sign-off `electrical`, both runs | met |
+| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | met in both modes | sign-off `clocks`, both runs | met |
+| clock tree | skew at most 100 ps, insertion at most 450 ps at SS | `clk` 334.5 to 456.8 ps, skew 122.3 ps; `pclk` 153.8 to 193.4 ps, skew 39.7 ps (final database) | `tests/clock/check_clock.tcl` on the sign-off run's SS parasitics | `clk` skew and insertion missed, `pclk` met |
 | starting utilization | 52% over the L | 51.9% at the floorplan; floorplan check passes | `tests/floorplan` | met |
-| SLVT share | at most 28% of cells | 2.8% routed | `tests/vt/check_vt.tcl`, run `signoff_r3` | met |
-| RVT share after the leakage ECO | at least 35% | 35.0% (SLVT 2.8%), standard-cell leakage at TT 155.9 to 117.8 uW, on the database of run `signoff_r3`, which misses timing | `make leakage_report`, `doc/vt_leakage.rst` | met on the ECO stage's own timing; no sign-off run on it |
-| static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.94% | sign-off `ir`, run `signoff_r3` | met |
-| power | none | 53.5 mW on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r3` | recorded |
-| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the routed netlist | own checks of run `signoff_r3` | met |
-| routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | sign-off `routing`, `lvs`, run `signoff_r3` | met |
-| DRC | clean | no judged marker in the 103 of 512 windows that the deck ran on; the grid's M6 width markers are gone | sign-off `drc`, run `signoff_r3` | met |
+| SLVT share | at most 28% of cells | 4.5% | `tests/vt/check_vt.tcl`, run `r4` | met |
+| RVT share after the leakage ECO | at least 35% | 35.0% (39,446 cells swapped in place), standard-cell leakage at TT 175.0 to 136.5 uW | `make leakage_report`, `make check_vt_eco`, `doc/vt_leakage.rst` | met |
+| static IR drop | at most 3% per rail | VDD 1.22%, VSS 1.93% | sign-off `ir`, run `signoff_r4` | met |
+| power | none | 53.4 (53.1 after the leakage ECO) mW at TT on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r4` | recorded |
+| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final netlist | own checks after run `signoff_r4` | met |
+| routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | sign-off `routing`, `lvs`, both runs | met |
+| DRC | clean | no judged marker | sign-off `drc`, both runs | met |
+| RTL against netlist | registers paired and equal | 7 of 7 items pass (state encoding kept through synthesis) | sign-off `rtl`, run `signoff_r4` | met |
+| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models equal | sign-off `rebuilt`, run `signoff_r4` | met |
+
+The figures line of each run is in `runs/signoff.csv` (`--record`), its
+record in `runs/signoff_r4.rst`, and the worst paths at SS and FF in
+`runs/signoff_r4_worst_paths.txt`.
 
 ## RTL freeze
 
@@ -92,55 +107,47 @@ Closed: the specification, interface and design review; the bit-exact
 reference model and its cases; the RTL, frozen; the self-checking testbench
 with its eight runs, coverage and mutants in sign-off and in CI; the
 four-state reset check; the functional and shift constraints; the whole
-flow from synthesis to GDS at full size on the frozen netlist, and a whole
-sign-off run of it in both modes, with the project's own checks.
+flow from synthesis to GDS at full size on the frozen netlist from an empty
+build folder (run `r4`), with the timing ECO and the leakage ECO as
+scripted stages on the routed database; the hand-off views, committed and
+compared by sign-off; the Vt and leakage report; the integration notes.
 
-Closed by run `signoff_r3`, against the first sign-off run:
+Closed by run `r4`, against run `signoff_r3`:
 
-* gate-level simulation of both netlists, after the bench was made to judge
-  each output only from the edge after reset assertion that the interface
-  specification states (`runs/gatesim_reset.rst`);
-* the electrical limits, with a tie cell for each constant load;
-* port skew, on the tree whose large clock gates are cloned by register
-  group before it is built (`runs/cts_clone.rst`);
-* IR drop, VDD 1.01% and VSS 1.94% with the bumps modelled as 16 um pads on
-  the straps of their rail (specification, Power grid);
-* DRC, with M7 straps in place of the M5 to M8 via stacks
-  (`runs/grid_drc.rst`).
+* setup at SS (-15.6 ps before), now met on both databases;
+* hold at SS and TT, and at FF on the leakage ECO database;
+* clock slew at TT (69.0 ps at 23 pins before);
+* the RTL comparison (10 sequencer registers differed), by keeping the
+  encoding of every register named `state` through synthesis
+  (`runs/rtl_fsm.rst`);
+* the hand-off views, rebuilt and equal to the committed ones;
+* the ECO stage's detailed route, which now routes the whole block again
+  from its guides and passed without DRT-1231 (`runs/r4.rst`).
 
-Open:
+Open, each in `signoff/pending` with its figure and cause:
 
-* Setup (-15.6 ps at SS on 24 endpoints) and hold (-7.8 ps at FF on 39,
-  -3.0 ps at TT, -1.6 ps at SS) on the routed database without the ECO. The
-  ECO stage is in the default chain and routes again the nets of every cell
-  beside a changed one. Its run beside sign-off stopped again with DRT-1231,
-  in the router's third pass, on a register D pin beside the repair; the
-  stage now computes pin access again after legalising and retries, which
-  has not run yet (`runs/eco_r3.rst`).
-* Clock slew of 69.0 ps at TT at 23 clock pins of `u_coeff_gen` (limit 60).
-* The `clk` tree meets the insertion limit (446.8 ps against 450) but not the skew limit (117.9 ps against 100), on the sign-off run's SS parasitics (`tests/clock/check_clock.tcl`).
-* The RTL comparison: 10 registers of `u_sequencer` differ (672 before
-  registers kept their array names), since synthesis recodes its phase
-  register and drops constant bits of the scorer's `s2_noise_sum`.
-* The hand-off views have not been rebuilt from this database, so `views/`
-  is not yet committed and sign-off's `rebuilt` check cannot run. The cause
-  of the earlier disagreement on hold between the views' report and
-  sign-off was found and fixed (`runs/views_hold.rst`).
-* The leakage ECO (`flow/leakage.mk`, `flow/scripts/leakage_eco.tcl`)
-  ran on the routed database of run `signoff_r3`, which does not meet
-  timing, and reached 35.0% RVT with no timing figure worse
-  (`doc/vt_leakage.rst`). Of sign-off on its configuration
-  (`signoff/nyala_pmi_eco.toml`) only `lock` and `frozen` have run, and
-  pass; the whole run, the hand-off views and release 1.0 are not done.
-* Size: 104,722 cells synthesized, within the corrected plan of 104,000
+* Hold at FF on the final database before the leakage ECO: -0.28 ps on one
+  scan hop, `u_cophase/u_scorer/s2_noise_carry[0][26]` to
+  `u_cophase/candidate_noise[27]/SI`, in both modes. The ECO stage repaired
+  hold with 5 ps of margin on the first route's parasitics and then routed
+  the whole block again. The leakage ECO database built from it passes.
+* `clk` skew 122.3 ps (limit 100 ps) and insertion up to 456.8 ps (limit
+  450 ps) from the project's clock check on the final database,
+  after three recorded tree attempts (`runs/cts_gated_skew.rst`,
+  `runs/cts_skew_balance.rst`, `runs/cts_clone.rst`); sign-off's own clock
+  checks (port skew, clock slew) pass.
+* Release runs: `signoff run --release` has not ended on either configuration. On the final database it cannot pass while its hold miss stands; on the leakage ECO database it was started after the run that recorded its figures and had not ended when this README was committed.
+* Size: 104,528 cells synthesized, within the corrected plan of 104,000
   that the sign-off size check allows 1.5 times, and about twice the
   requirements' estimate of 50,000.
 * Known weaknesses: at high SNR the subband noise in the scorer falls to a
   few units and rounds coarsely (specification, Scorer); four surviving
   mutants cannot be seen at the ports (reasons in `doc/verification.rst`);
   the two scorer mutants that the noise cases catch rest on one report word
-  each; detailed routing needs about 35 GB of memory, so little can run
-  beside it; CI takes about half an hour, most of it global placement.
+  each; detailed routing needs about 36 GB of memory and 1 h 25 min, and
+  the ECO stage routes the whole block again, so `make signoff` takes about
+  five hours on this machine; the SRAM timing views are typical only, so
+  paths through the SRAMs are estimates at SS and FF.
 
 The synthesis front end (yosys-slang) drops clocked writes through a
 part-select with a variable base; the RTL avoids that form.
