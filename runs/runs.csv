@@ -31,3 +31,7 @@ place_r4,ca7b393 (empty build folder),6_detail_place (synthesis keeps state enco
 cts_r4,ca7b393,7_cts (cloned gates; setup and hold repaired),0.000,0.000,+0.010 FF,,,14568.3
 grt_r4,ca7b393,8_global_route (no overflow; 741 mm of wire),-0.004,-0.023,+0.010 FF,0,,14605.4
 route_r4,ca7b393,9_detail_route (0 violations after 1h28m at 8 threads; peak 35.4 GB),0.000 (extracted),0.000,-0.0004 FF (extracted),0,0,14605.4
+eco_r4,ca7b393,9_eco (8 resized, 51 hold buffers; whole block routed again from guides: 0 violations after 1h25m; peak 36.0 GB),+0.0093 (sign-off SS),,-0.0003 FF (sign-off),0,0,14609.1
+leakage_eco_r4,ca7b393,11_leakage_eco (39446 swaps; RVT 35.0% SLVT 4.5%; no move or reroute),+0.0112 (sign-off SS),,+0.0022 FF (sign-off),0,0,14609.1
+signoff_r4,ca7b393,whole sign-off run of 10_final (FAIL: slack only; 28 passed),+0.0093,0.000,-0.0003 FF,0,0 router; 0 judged DRC,14609.1
+signoff_r4_eco,ca7b393,whole sign-off run of 11_leakage_eco (SIGNOFF PASS; 29 passed),+0.0112,0.000,+0.0022 FF,0,0 router; 0 judged DRC,14609.1
