@@ -4,7 +4,7 @@
 # the kit's extraction gives for the final database. The swaps keep every
 # footprint, so no net is routed again and the GDS is streamed anew.
 
-$(eval $(call stage,11_leakage_eco,$(PNR_DIR)/10_final.odb,$(SCRIPTS)/leakage_eco.tcl,$(BACKEND) $(PNR_DIR)/10_final.spef))
+$(eval $(call stage,11_leakage_eco,$(PNR_DIR)/10_final.odb,$(SCRIPTS)/leakage_eco.tcl,$(BACKEND) $(SCRIPTS)/vt_swap.tcl $(PNR_DIR)/10_final.spef))
 
 # parasitics of the final database, from a session of its own
 $(PNR_DIR)/11_leakage_eco.md5: $(PNR_DIR)/10_final.spef

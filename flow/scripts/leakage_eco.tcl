@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # The two modes do not share a session. read_sdc -mode works only before the
 # scenes are defined, and at_mean_arrival then finds no clock latency and
@@ -22,29 +23,6 @@ set hold_margin 5e-12
 # update, so a miss that was there before the swaps may move by this much.
 set slack_noise 0.5e-12
 set slack_steps {400e-12 300e-12 250e-12 200e-12 150e-12 100e-12 60e-12 30e-12}
-
-# setup with scan_en at 0, hold with it free
-proc timing_figures {} {
-  set figures [dict create]
-  set_case_analysis 0 [get_ports scan_en]
-  foreach scene $::backend_corners {
-    dict set figures $scene [list [sta::worst_slack_scene [sta::find_scene $scene] max]]
-  }
-  unset_case_analysis [get_ports scan_en]
-  foreach scene $::backend_corners {
-    dict lappend figures $scene [sta::worst_slack_scene [sta::find_scene $scene] min]
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  return $figures
-}
-
-proc format_figures {figures} {
-  set text {}
-  dict for {scene pair} $figures {
-    lappend text [format "%s setup %.1f hold %.1f ps" $scene [expr {1e12 * [lindex $pair 0]}] [expr {1e12 * [lindex $pair 1]}]]
-  }
-  return [join $text ", "]
-}
 
 # standard cells by flavour, fill, taps and decaps aside
 proc vt_counts {} {
@@ -97,35 +75,6 @@ dict for {cell values} $leakage {
   dict set leakage $cell [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
 }
 
-# Size, pins and obstructions of a master, the implant layers taken as one,
-# so that a swap never needs new wires.
-proc footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    lappend shapes [list obs [regsub {^(SL|L|R)VT} [[$box getTechLayer] getName] VT] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return [lsort $shapes]
-}
-
-# worst slack over the pins of a cell, in seconds like every figure here
-proc cell_slack {inst side} {
-  set worst 1.0
-  foreach pin [get_pins -of_objects $inst] {
-    set value [get_property $pin slack_$side]
-    if {[string is double -strict $value] && [sta::time_ui_sta $value] < $worst} {
-      set worst [sta::time_ui_sta $value]
-    }
-  }
-  return $worst
-}
-
 # pins over their slew or capacitance limit
 proc electrical_violators {} {
   with_output_to_variable report {
@@ -154,7 +103,6 @@ report_stage 11_leakage_eco_start
 # same footprint. Clock-tree cells keep their flavour, since a swap there
 # moves insertion delay, skew and the port budgets at every corner.
 set db [ord::get_db]
-set twins [dict create]
 set candidates [dict create]
 set clock_cells 0
 set kept_cells 0
@@ -167,25 +115,11 @@ foreach inst [get_cells *] {
     incr kept_cells
     continue
   }
-  set clock 0
-  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-    if {[sta::is_clock $pin]} {
-      set clock 1
-    }
-  }
-  if {$clock} {
+  if {[drives_clock $inst]} {
     incr clock_cells
     continue
   }
-  if {![dict exists $twins $name]} {
-    set twin [$db findMaster ${base}_ASAP7_75t_[expr {$flavour eq "L" ? "R" : "L"}]]
-    if {$twin ne "NULL" && [footprint $twin] ne [footprint [$db_inst getMaster]]} {
-      puts "leakage_eco: [$twin getName] differs from $name in footprint, left out"
-      set twin NULL
-    }
-    dict set twins $name $twin
-  }
-  set twin [dict get $twins $name]
+  set twin [slower_twin [$db_inst getMaster]]
   if {$twin eq "NULL"} {
     incr kept_cells
     continue
