@@ -5,7 +5,7 @@ nyala_pmi,core_area_um2,50409.5
 nyala_pmi,die_area_um2,50925
 nyala_pmi,excepted_endpoints,224
 nyala_pmi,exceptions,10
-nyala_pmi,hold_slack_ns,-0.000276
+nyala_pmi,hold_slack_ns,0.002533
 nyala_pmi,max_delays_ns,1
 nyala_pmi,period_ns,1
 nyala_pmi,power_mw,53.3855
