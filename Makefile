@@ -156,3 +156,12 @@ signoff: gds views leakage_gds leakage_report
 	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
 	tests/signoff_checks.sh || status=1; \
 	exit $$status
+
+# the release bars on both databases, after a committed record of the same
+# databases (signoff.csv); each in a folder of its own, so that the record
+# runs' reports, which the own clock check reads, stay
+.PHONY: release
+release:
+	signoff run signoff/$(DESIGN).toml --release --out build/signoff_release; status=$$?; \
+	signoff run signoff/$(DESIGN)_eco.toml --release --out build/signoff_release_eco || status=1; \
+	exit $$status

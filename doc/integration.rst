@@ -16,7 +16,9 @@ abstract and the two timing models into ``views/``, where they are
 committed, and sign-off compares the committed copies with the ones just
 built (the abstract exactly, Liberty figures within 1% or 0.5 ps). The
 layout, netlist, parasitics and constraints are rebuilt and never
-committed.
+committed. The committed abstract and models were built in run ``r4``; run
+``r5``, with the hold stage, built all three again byte for byte the same,
+and its sign-off run ``signoff_r5`` compared them.
 
 =============  ===============================================  ========================================================
 view           file                                             contents
@@ -212,15 +214,17 @@ to the chip's budget. The SRAMs are counted at 4 mW for each 256x128 and
 1 mW for the 256x32, figures set by the specification rather than taken
 from a memory model.
 
-The figures below are from the whole sign-off runs of run ``r4`` (commit
-ca7b393): ``signoff_r4`` on the final database and ``signoff_r4_eco`` on the
-leakage ECO database, the one to hand off. Clock figures come from the
-project's clock check (``tests/clock/check_clock.tcl``) on the SS parasitics
-of ``signoff_r4``; the leakage ECO keeps every clock tree cell. The earlier
-run ``signoff_r3`` (commit 537cccc, without the timing ECO) is beside them.
+The figures below are from the whole sign-off runs of run ``r5`` (design
+and flow of commit 8b1954e): ``signoff_r5`` on the final database and
+``signoff_r5_eco`` on the leakage ECO database, the one to hand off. Clock
+figures come from the project's clock check (``tests/clock/check_clock.tcl``)
+on the SS parasitics of ``signoff_r5``; the hold stage and the leakage ECO
+keep every clock tree cell, so they are the same as in run ``signoff_r4``
+(commit ca7b393). The earlier run ``signoff_r3`` (commit 537cccc, without
+the timing ECO) is beside them.
 
 =====================================  ======  ==========================  ======================
-figure                                 limit   run ``r4``                  run ``signoff_r3``
+figure                                 limit   run ``r5``                  run ``signoff_r3``
 =====================================  ======  ==========================  ======================
 power at TT on the sustained workload  none    53.4 mW (53.1 after ECO)    53.5 mW
 static IR drop on ``VDD``              3%      1.22%                       1.01%
@@ -234,7 +238,7 @@ static IR drop on ``VSS``              3%      1.93% (1.92% after ECO)     1.94%
 Both runs' power figures rest on the typical-only SRAM views and on the
 SRAM powers that the specification sets, so they are estimates. Sign-off's
 own clock checks, port skew at the port registers and clock slew at TT,
-pass on both databases of run ``r4``; the ``clk`` skew and insertion
+pass on both databases of run ``r5``; the ``clk`` skew and insertion
 limits above are the specification's and are missed, so an integrator
 should budget the ``clk`` latency from the block's timing views rather
 than from the limit.

@@ -38,3 +38,7 @@ signoff_r4_eco,ca7b393,whole sign-off run of 11_leakage_eco (SIGNOFF PASS; 29 pa
 release_r4_eco,16985d8,release run of 11_leakage_eco of run r4 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0112,0.000,+0.0022 FF,0,0 router; 0 judged DRC,14609.1
 eco_hold_r5,8b1954e,9_eco_hold on the ECO database of run r4 (1 hold buffer LVT to RVT in place; no move or reroute),+0.0093 (stage's extraction),0.000,+0.0025 FF (stage's extraction; scan_en free),0,,14609.1
 leakage_eco_r5,8b1954e,11_leakage_eco on the final database of run r5 (39445 swaps; RVT 35.0% SLVT 4.5%; no move or reroute),+0.0112 (stage's extraction),0.000,+0.0022 FF (stage's extraction; scan_en free),0,,14609.1
+signoff_r5,8b1954e,whole sign-off run of 10_final of run r5 (FAIL: slack on the stale pending row alone; 28 passed),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
+signoff_r5_eco,8b1954e,whole sign-off run of 11_leakage_eco of run r5 (SIGNOFF PASS; 29 passed),+0.0112,0.000,+0.0022 FF,0,0 router; 0 judged DRC,14609.1
+release_r5,4a8734b,release run of 10_final of run r5 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
+release_r5_eco,4a8734b,release run of 11_leakage_eco of run r5 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0112,0.000,+0.0022 FF,0,0 router; 0 judged DRC,14609.1
