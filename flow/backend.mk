@@ -13,10 +13,12 @@ $(eval $(call stage,8_global_route,$(PNR_DIR)/7_cts.odb,$(SCRIPTS)/global_route.
 $(eval $(call stage,9_detail_route,$(PNR_DIR)/8_global_route.odb,$(SCRIPTS)/detail_route.tcl,$(BACKEND)))
 $(eval $(call stage,9_eco,$(PNR_DIR)/9_detail_route.odb,$(SCRIPTS)/eco.tcl,$(BACKEND) $(PNR_DIR)/9_detail_route.spef))
 # The ECO stage repairs the last timing misses on the routed database's own
-# extraction and routes the block again; the hold stage then swaps the cells
-# of hops left short on the new wires to a higher threshold voltage, in place.
-# ECO=0 leaves both out, for a look at the routed database alone.
-$(eval $(call stage,9_eco_hold,$(PNR_DIR)/9_eco.odb,$(SCRIPTS)/hold_swap.tcl,$(BACKEND) $(SCRIPTS)/vt_swap.tcl $(PNR_DIR)/9_eco.spef))
+# extraction and routes the block again. The clock stage then swaps the
+# cells of the late clock branches to a lower threshold voltage, and the hold
+# stage the cells of hops left short to a higher one, both in place.
+# ECO=0 leaves all three out, for a look at the routed database alone.
+$(eval $(call stage,9_eco_clock,$(PNR_DIR)/9_eco.odb,$(SCRIPTS)/clock_vt.tcl,$(BACKEND) $(SCRIPTS)/vt_swap.tcl $(PNR_DIR)/9_eco.spef))
+$(eval $(call stage,9_eco_hold,$(PNR_DIR)/9_eco_clock.odb,$(SCRIPTS)/hold_swap.tcl,$(BACKEND) $(SCRIPTS)/vt_swap.tcl $(PNR_DIR)/9_eco_clock.spef))
 ECO ?= 1
 FINISH_INPUT := $(if $(filter 0,$(ECO)),$(PNR_DIR)/9_detail_route.odb,$(PNR_DIR)/9_eco_hold.odb)
 $(eval $(call stage,10_final,$(FINISH_INPUT),$(SCRIPTS)/finish.tcl,$(BACKEND)))
@@ -30,8 +32,13 @@ $(PNR_DIR)/9_detail_route.spef: $(PNR_DIR)/9_detail_route.odb $(SCRIPTS)/extract
 	mv $@.tmp $@
 	@tail -n 1 $(PNR_DIR)/logs/9_extract.log
 
-# parasitics of the ECO's database, for the hold stage
-$(PNR_DIR)/9_eco_hold.md5: $(PNR_DIR)/9_eco.spef
+# parasitics of the ECO's database, for the clock and the hold stage; the
+# clock stage changes no wire, so its database keeps the ECO's extraction
+$(PNR_DIR)/9_eco_clock.md5: $(PNR_DIR)/9_eco.spef
+$(PNR_DIR)/9_eco_hold.md5: $(PNR_DIR)/9_eco_clock.spef
+$(PNR_DIR)/9_eco_clock.spef: $(PNR_DIR)/9_eco.spef
+	cp $< $@.tmp
+	mv $@.tmp $@
 $(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb $(SCRIPTS)/extract.tcl
 	@mkdir -p $(PNR_DIR)/logs
 	STAGE_INPUT=$< SPEF_OUT=$@.tmp $(RUN_OPENROAD) $(SCRIPTS)/extract.tcl > $(PNR_DIR)/logs/9_eco_extract.log 2>&1 \
@@ -39,11 +46,12 @@ $(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb $(SCRIPTS)/extract.tcl
 	mv $@.tmp $@
 	@tail -n 1 $(PNR_DIR)/logs/9_eco_extract.log
 
-.PHONY: cts global_route detail_route eco eco_hold final
+.PHONY: cts global_route detail_route eco eco_clock eco_hold final
 cts: 7_cts
 global_route: 8_global_route
 detail_route: 9_detail_route
 eco: 9_eco
+eco_clock: 9_eco_clock
 eco_hold: 9_eco_hold
 final: 10_final
 
