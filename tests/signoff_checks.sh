@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 mkdir -p build/checks
 pnr=${PNR_DIR:-build/pnr}
 final=$pnr/10_final.odb
-spef=$(ls build/signoff/nyala_pmi/parasitics/*ss*.spef build/signoff/nyala_pmi/parasitics/*SS*.spef 2>/dev/null | head -n 1)
 passed=0
 failed=0
 
@@ -54,13 +53,8 @@ check_bad vt_bad env STAGE_INPUT=$final SLVT_MAX=0.5 openroad -no_init -exit tes
 check vt_eco make PNR_DIR=$pnr check_vt_eco
 check_bad vt_eco_bad env STAGE_INPUT=$final RVT_MIN=35 openroad -no_init -exit tests/vt/check_vt.tcl
 
-# at SS on the sign-off run's extracted parasitics, which must be there
-if [ -n "$spef" ]; then
-  check clock env STAGE_INPUT=$final SPEF=$spef openroad -no_init -exit tests/clock/check_clock.tcl
-else
-  failed=$((failed + 1))
-  echo "FAIL clock: no SS parasitics from the sign-off run under build/signoff/nyala_pmi/parasitics"
-fi
+# at SS, TT and FF in both modes on the sign-off run's extracted parasitics
+check clock tests/clock/check_all.sh $final build/signoff/nyala_pmi/parasitics build/checks/clock
 # the placed database, whose clocks have no tree yet
 check_bad clock_bad env STAGE_INPUT=$pnr/6_detail_place.odb openroad -no_init -exit tests/clock/check_clock.tcl
 

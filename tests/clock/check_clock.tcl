@@ -1,17 +1,34 @@
-# usage: STAGE_INPUT=db.odb [SPEF=file] openroad -no_init -exit tests/clock/check_clock.tcl
+# usage: STAGE_INPUT=db.odb [SPEF=file] [CORNER=SS|TT|FF] [MODE=func|shift]
+#        openroad -no_init -exit tests/clock/check_clock.tcl
+# Insertion is the latest register arrival with the late derate, skew that
+# less the earliest with the early derate, as report_clock_latency gives them.
 
 source flow/scripts/settings.tcl
 
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+  puts "clock: FAIL: corner $corner or mode $mode unknown"
+  exit 1
+}
 foreach lef $lef_files {
   read_lef $lef
 }
+# the kit's standard-cell Liberty of the corner; the SRAMs have one view
 foreach lib $slow_lib_files {
+  if {[string match *_SS_* [file tail $lib]]} {
+    set lib [string map [list _SS_ _${corner}_] $lib]
+    if {![file exists $lib]} {
+      puts "clock: FAIL: no Liberty $lib"
+      exit 1
+    }
+  }
   read_liberty $lib
 }
 read_db $::env(STAGE_INPUT)
 
 set ::clock_tree_built 1
-read_sdc constraints/nyala_pmi_func.sdc
+read_sdc constraints/nyala_pmi_$mode.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -21,7 +38,8 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# limits of the specification, section Clock tree, in ps at SS
+# limits of the specification, section Clock tree, in ps, held at every
+# corner and in both modes
 set limits {clk {450 100} pclk {450 100}}
 
 set failed 0
@@ -52,8 +70,8 @@ foreach {clock limit} $limits {
     set verdict FAIL
     set failed 1
   }
-  puts [format "clock: %s %s insertion %.1f to %.1f ps (limit %d), skew %.1f ps (limit %d)" \
-    $verdict $clock $low $high $insertion_max $skew $skew_max]
+  puts [format "clock: %s %s %s %s insertion %.1f to %.1f ps (limit %d), skew %.1f ps (limit %d)" \
+    $verdict $mode $corner $clock $low $high $insertion_max $skew $skew_max]
 }
 if {$failed} {
   exit 1
