@@ -5,11 +5,11 @@ nyala_pmi,core_area_um2,50409.5
 nyala_pmi,die_area_um2,50925
 nyala_pmi,excepted_endpoints,224
 nyala_pmi,exceptions,10
-nyala_pmi,hold_slack_ns,0.002533
+nyala_pmi,hold_slack_ns,0.002115
 nyala_pmi,max_delays_ns,1
 nyala_pmi,period_ns,1
-nyala_pmi,power_mw,53.3855
-nyala_pmi,setup_slack_ns,0.009311
+nyala_pmi,power_mw,53.5199
+nyala_pmi,setup_slack_ns,0.008828
 nyala_pmi,synth_cells,104522
 nyala_pmi,timed_endpoints,38184
 nyala_pmi,wire_length_um,565886
