@@ -63,9 +63,15 @@ PY
   netlist="$out/cut.v"
 fi
 
+# The clock stage after the ECO gives some clock gates the LVT or SLVT twin
+# of the RVT gate, with the same function: the same model under each name.
+for vt in L SL; do
+  sed "s/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_$vt/" tb/macros/ICGx1_ASAP7_75t_R.v > "$out/ICGx1_ASAP7_75t_$vt.v"
+done
+
 if ! verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
     --top-module scan_shift_tb -Mdir "$out/obj" \
-    "$out/cells.v" tb/macros/*.v "$netlist" tests/scan/scan_shift_tb.sv > "$out/build.log" 2>&1; then
+    "$out/cells.v" tb/macros/*.v "$out"/ICGx1_ASAP7_75t_*.v "$netlist" tests/scan/scan_shift_tb.sv > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
   echo "SCAN FAIL: Verilator could not build the netlist"
   exit 1
