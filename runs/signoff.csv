@@ -19,11 +19,11 @@ nyala_pmi_eco,core_area_um2,50409.5
 nyala_pmi_eco,die_area_um2,50925
 nyala_pmi_eco,excepted_endpoints,224
 nyala_pmi_eco,exceptions,10
-nyala_pmi_eco,hold_slack_ns,0.002167
+nyala_pmi_eco,hold_slack_ns,0.002477
 nyala_pmi_eco,max_delays_ns,1
 nyala_pmi_eco,period_ns,1
-nyala_pmi_eco,power_mw,53.1051
-nyala_pmi_eco,setup_slack_ns,0.011164
+nyala_pmi_eco,power_mw,53.2406
+nyala_pmi_eco,setup_slack_ns,0.009317
 nyala_pmi_eco,synth_cells,104522
 nyala_pmi_eco,timed_endpoints,38184
 nyala_pmi_eco,wire_length_um,565886
