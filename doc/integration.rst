@@ -16,9 +16,9 @@ abstract and the two timing models into ``views/``, where they are
 committed, and sign-off compares the committed copies with the ones just
 built (the abstract exactly, Liberty figures within 1% or 0.5 ps). The
 layout, netlist, parasitics and constraints are rebuilt and never
-committed. The committed abstract and models were built in run ``r4``; run
-``r5``, with the hold stage, built all three again byte for byte the same,
-and its sign-off run ``signoff_r5`` compared them.
+committed. The committed abstract and models are those of run ``r6``,
+whose clock stage moved the clock arrival at some port registers by about
+7 ps at SS, and its sign-off run ``signoff_r6`` compared them.
 
 =============  ===============================================  ========================================================
 view           file                                             contents
@@ -214,34 +214,42 @@ to the chip's budget. The SRAMs are counted at 4 mW for each 256x128 and
 1 mW for the 256x32, figures set by the specification rather than taken
 from a memory model.
 
-The figures below are from the whole sign-off runs of run ``r5`` (design
-and flow of commit 8b1954e): ``signoff_r5`` on the final database and
-``signoff_r5_eco`` on the leakage ECO database, the one to hand off. Clock
-figures come from the project's clock check (``tests/clock/check_clock.tcl``)
-on the SS parasitics of ``signoff_r5``; the hold stage and the leakage ECO
-keep every clock tree cell, so they are the same as in run ``signoff_r4``
-(commit ca7b393). The earlier run ``signoff_r3`` (commit 537cccc, without
-the timing ECO) is beside them.
+The figures below are from the whole sign-off runs of run ``r6`` (flow of
+commit 4a2507d): ``signoff_r6`` on the final database and
+``signoff_r6_eco`` on the leakage ECO database, the one to hand off. Clock
+figures come from the project's clock check (``tests/clock/check_all.sh``)
+on the parasitics of ``signoff_r6``, in the functional mode; the leakage
+ECO keeps every clock tree cell. Run ``r6``'s clock stage swapped 153 cells
+of the late ``clk`` branches to a lower threshold voltage; run
+``signoff_r5`` (commit 8b1954e, without it) is beside it.
 
 =====================================  ======  ==========================  ======================
-figure                                 limit   run ``r5``                  run ``signoff_r3``
+figure                                 limit   run ``r6``                  run ``signoff_r5``
 =====================================  ======  ==========================  ======================
-power at TT on the sustained workload  none    53.4 mW (53.1 after ECO)    53.5 mW
-static IR drop on ``VDD``              3%      1.22%                       1.01%
-static IR drop on ``VSS``              3%      1.93% (1.92% after ECO)     1.94%
-``clk`` insertion delay at SS          450 ps  334.5 to 456.8 ps (missed)  328.9 to 446.8 ps
-``clk`` skew at SS                     100 ps  122.3 ps (missed)           117.9 ps (missed)
-``pclk`` insertion delay at SS         450 ps  153.8 to 193.4 ps           150.9 to 196.5 ps
-``pclk`` skew at SS                    100 ps  39.7 ps                     45.6 ps
+power at TT on the sustained workload  none    53.5 mW (53.2 after ECO)    53.4 mW (53.1 after ECO)
+static IR drop on ``VDD``              3%      1.22%                       1.22%
+static IR drop on ``VSS``              3%      1.93%                       1.93% (1.92% after ECO)
+``clk`` insertion delay at SS          450 ps  334.5 to 424.3 ps           334.5 to 456.8 ps (missed)
+``clk`` skew at SS                     100 ps  89.8 ps                     122.3 ps (missed)
+``clk`` insertion and skew at TT       450 ps  255.8 to 329.2 ps, 73.5 ps  255.5 to 346.9 ps, 91.4 ps
+``clk`` insertion and skew at FF       450 ps  210.8 to 276.3 ps, 65.5 ps  210.6 to 284.5 ps, 74.0 ps
+``pclk`` insertion delay at SS         450 ps  153.8 to 193.4 ps           153.8 to 193.4 ps
+``pclk`` skew at SS                    100 ps  39.7 ps                     39.7 ps
 =====================================  ======  ==========================  ======================
+
+In the shift mode ``clk`` reaches 339.4 to 424.3 ps and 84.9 ps of skew
+at SS. Skew here is the latest register arrival with the late derate
+(1.05) less the earliest with the early derate (0.95), as
+``report_clock_latency`` gives it; without the derates the ``clk`` spread
+at SS is smaller by about 40 ps.
 
 Both runs' power figures rest on the typical-only SRAM views and on the
 SRAM powers that the specification sets, so they are estimates. Sign-off's
 own clock checks, port skew at the port registers and clock slew at TT,
-pass on both databases of run ``r5``; the ``clk`` skew and insertion
-limits above are the specification's and are missed, so an integrator
-should budget the ``clk`` latency from the block's timing views rather
-than from the limit.
+pass on both databases of run ``r6``, and so do the specification's
+``clk`` and ``pclk`` limits above. An integrator should still budget the
+``clk`` latency from the block's timing views, which give it at each
+port.
 
 Scan
 ----

@@ -617,7 +617,12 @@ on the register tree, so that the macros are clocked with the flops around
 them. The ``pclk`` tree serves only the APB registers and the synchronizers
 of the APB side. At SS, with the routed parasitics, each tree's insertion
 delay is at most 450 ps and its skew at most 100 ps, SRAM clock pins
-included. ``tests/clock/check_clock.tcl`` measures both.
+included. ``tests/clock/check_clock.tcl`` measures both: insertion as the
+latest register arrival with the late derate, skew as that less the
+earliest arrival with the early derate. ``tests/clock/check_all.sh`` runs
+it at SS, TT and FF in both modes and holds the same limits at each.
+Clock-tree cells may take any threshold voltage; the clock stage after the
+ECO moves the cells of late branches to a lower one in place.
 
 Power grid
 ~~~~~~~~~~

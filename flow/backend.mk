@@ -142,9 +142,13 @@ views_commit: $(addprefix $(VIEW_DIR)/$(DESIGN),.lef _ss.lib _ff.lib)
 scan_shift: $(PNR_DIR)/10_final.v
 	tests/scan/run.sh $< $(SCAN_CHAIN_FILE)
 
-# the same check on a netlist with chain 5 cut must fail
+# the same check on a netlist with chain 5 cut must fail, and on a mismatch
+# of the shifted bits, not for a netlist that does not build
 scan_shift_bad: $(PNR_DIR)/10_final.v
-	! SCAN_BUILD=build/scan_bad tests/scan/run.sh $< $(SCAN_CHAIN_FILE) 5
+	! SCAN_BUILD=build/scan_bad tests/scan/run.sh $< $(SCAN_CHAIN_FILE) 5 > build/scan_bad.log 2>&1 \
+	  || { cat build/scan_bad.log; exit 1; }
+	@cat build/scan_bad.log
+	grep -q '^SCAN FAIL: [0-9]* mismatches' build/scan_bad.log
 
 
 # IR feed points on the M9 straps, for the sign-off configuration
