@@ -47,3 +47,5 @@ eco_hold_r6,4a2507d,9_eco_hold after the clock stage (4 cells LVT to RVT in plac
 leakage_eco_r6,4a2507d,11_leakage_eco on the final database of run r6 (39472 swaps; RVT 35.0% SLVT 4.6%; no move or reroute),+0.0093 (stage's extraction),0.000,+0.0025 FF (stage's extraction; scan_en free),0,,14609.1
 signoff_r6,25d37c7,whole sign-off run of 10_final of run r6 (SIGNOFF PASS; 29 passed),+0.0088,0.000,+0.0021 FF,0,0 router; 0 judged DRC,14609.1
 signoff_r6_eco,25d37c7,whole sign-off run of 11_leakage_eco of run r6 (SIGNOFF PASS; 29 passed),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
+release_r6,ab99b0c,release run of 10_final of run r6 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0088,0.000,+0.0021 FF,0,0 router; 0 judged DRC,14609.1
+release_r6_eco,4a8938d,release run of 11_leakage_eco of run r6 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1

@@ -14,11 +14,11 @@ on the command's own extraction, first with ``--record``, then with
   8`` on cores 0 to 7, the leakage ECO database (``11_leakage_eco``), 06:18
   to 06:58, at commit 25d37c7;
 * ``release_r6``: ``signoff run signoff/nyala_pmi.toml --release -j 6
-  --out build/signoff_release`` on cores 9 to 14, from 06:38, at commit
-  ab99b0c, which holds the record of ``signoff_r6``;
+  --out build/signoff_release`` on cores 9 to 14, 06:38 to 07:35, at
+  commit ab99b0c, which holds the record of ``signoff_r6``;
 * ``release_r6_eco``: ``signoff run signoff/nyala_pmi_eco.toml --release
-  -j 7 --out build/signoff_release_eco`` on cores 0 to 6, from 06:58, at
-  commit 4a8938d, which holds the record of ``signoff_r6_eco``.
+  -j 7 --out build/signoff_release_eco`` on cores 0 to 6, 06:58 to 07:39,
+  at commit 4a8938d, which holds the record of ``signoff_r6_eco``.
 
 The command's last lines::
 
@@ -34,7 +34,20 @@ The command's last lines::
     hold_slack_ns=0.002477 timed_endpoints=38184 exceptions=10 excepted_endpoints=224 max_delays_ns=1
     SIGNOFF PASS nyala_pmi_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-RELEASE_LINES
+    release_r6:
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nyala_pmi: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    release_r6_eco:
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nyala_pmi_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs printed the same figures line as the run that recorded
+them. The release bars add the comparison with the record (``record``, 16
+figures within 2%) and fail on any open item; the pending list had only
+the project's own ``clock_skew`` row at the start of ``release_r6``, which
+the command does not judge, and was removed once the own checks of run
+``r6`` had passed.
 
 Figures of the items, from the reports of ``signoff_r6`` and
 ``signoff_r6_eco``:

@@ -14,71 +14,71 @@ AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, signed off at
 The L-shaped outline leaves the north-east notch to the channel estimator.
 The channel SRAMs and the projection SRAM stand on the south edge of the
 west part, the power SRAM in the south-east corner. The picture shows the
-signal layers M2 to M7 of the final database of run `r5`, with the grid's
+signal layers M2 to M7 of the final database of run `r6`, with the grid's
 M7 straps among them (`make routed_image`).
 
 ## Targets and results
 
-Release 1.0 is the design and flow of commit 8b1954e, signed off at commit
-4a8734b. Run `r4` (commit ca7b393) built the frozen netlist from an empty
-build folder through the timing ECO (`runs/r4.rst`). Run `r5` (commit
-8b1954e) added the hold stage after the ECO and restarted the flow from
-there, content-stamped, with the stages of `make signoff` (`make gds views
-leakage_gds leakage_report`, then `signoff run --record` on both
-configurations and `tests/signoff_checks.sh`; `runs/r5.rst`), and
-`signoff run --release` ran on both configurations at commit 4a8734b
-(`runs/signoff_r5.rst`). Later commits add only the records and documents
-of these runs.
+Release 1.0 is the design and flow of commit 4a2507d, with the hand-off
+views and the clock check of commit 25d37c7 and the scan simulation's clock
+gate models of commit dc8442c. It was signed off at commits ab99b0c (final
+database) and 4a8938d (leakage ECO database), each holding the record of
+the run it was compared with. Run `r4` (commit ca7b393) built the frozen
+netlist from an empty build folder through the timing ECO
+(`runs/r4.rst`). Run `r6` added the clock stage and the hold stage after
+the ECO and restarted the flow from there, content-stamped, with the
+stages of `make signoff` (`make gds views leakage_gds leakage_report`,
+then `signoff run --record` on both configurations and
+`tests/signoff_checks.sh`; `runs/r6.rst`). `signoff run --release` then ran
+on both configurations, the commands of `make release` with their core
+counts given (`runs/signoff_r6.rst`). Later commits add the records and
+documents of these runs and a stricter bad-input scan run.
 
 * Both databases give **SIGNOFF PASS** with `signoff run --release` (30
   checks each, the record comparison among them): the final database
-  (`signoff/nyala_pmi.toml`, run `release_r5`) and the leakage ECO
+  (`signoff/nyala_pmi.toml`, run `release_r6`) and the leakage ECO
   database (`signoff/nyala_pmi_eco.toml`, the database to hand off, run
-  `release_r5_eco`). The runs that recorded their figures were
-  `signoff_r5` (its only failure was the pending row of the hold miss that
-  the hold stage had closed, removed before the release run) and
-  `signoff_r5_eco` (SIGNOFF PASS, 29 checks).
-* The project's own checks (`tests/signoff_checks.sh`, after `signoff_r5`)
-  pass 12 of 13: the clock check fails on `clk` skew (122.3 ps against
-  100) and insertion (456.8 ps against 450), limits of the specification
-  that the sign-off command does not judge. The row stands in
-  `signoff/pending`.
+  `release_r6_eco`). The runs that recorded their figures, `signoff_r6`
+  and `signoff_r6_eco`, gave SIGNOFF PASS as well (29 checks each).
+* The project's own checks (`tests/signoff_checks.sh`, after `signoff_r6`)
+  pass 13 of 13, the clock check among them at SS, TT and FF in both
+  modes.
+* `signoff/pending` is empty and has been removed: no miss is open.
 
-So the block is **signed off** by the sign-off command on both databases,
-and **misses the specification's `clk` skew and insertion limits**, as the
-project's own clock check measures them: see "What is closed and what is
+So the block is **signed off**: release 1.0 meets every target of the
+table below, with the weaknesses listed under "What is closed and what is
 open".
 
-Figures below are from run `r5` and its sign-off runs unless another run is
+Figures below are from run `r6` and its sign-off runs unless another run is
 named.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| function | bit-exact with the model | every report of the 19 generated cases bit-exact, 8 bench runs | sign-off `bench`, runs `signoff_r5`, `signoff_r5_eco` | met |
-| gate-level simulation | bench passes on both netlists from random starts | passes | sign-off `gatesim`, runs `signoff_r5`, `signoff_r5_eco` | met |
-| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal, run `signoff_r5` | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass | sign-off `coverage`, `mutants`, run `signoff_r5` | met |
-| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 104,528 cells synthesized | sign-off `size`, run `signoff_r5` | met against the plan, twice the estimate |
-| outline | die at most 50,926 um2 | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, run `signoff_r5` | met |
-| core clock, setup | 1.0 GHz at SS | met in both databases, both modes | sign-off `slack`, runs `signoff_r5`, `signoff_r5_eco` | met |
-| hold at SS, TT and FF | met | worst at FF: +2.5 ps on the final database, +2.2 ps after the leakage ECO, both modes | sign-off `slack`, runs `signoff_r5`, `signoff_r5_eco` | met |
+| function | bit-exact with the model | every report of the 19 generated cases bit-exact, 8 bench runs | sign-off `bench`, runs `signoff_r6`, `signoff_r6_eco` | met |
+| gate-level simulation | bench passes on both netlists from random starts | passes | sign-off `gatesim`, runs `signoff_r6`, `signoff_r6_eco` | met |
+| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal, run `signoff_r6` | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass | sign-off `coverage`, `mutants`, run `signoff_r6` | met |
+| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 104,528 cells synthesized | sign-off `size`, run `signoff_r6` | met against the plan, twice the estimate |
+| outline | die at most 50,926 um2 | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, run `signoff_r6` | met |
+| core clock, setup | 1.0 GHz at SS | met in both databases, both modes | sign-off `slack`, runs `signoff_r6`, `signoff_r6_eco` | met |
+| hold at SS, TT and FF | met | worst at FF: +2.1 ps on the final database, +2.5 ps after the leakage ECO, both modes | sign-off `slack`, runs `signoff_r6`, `signoff_r6_eco` | met |
 | electrical | no slew, capacitance or fanout miss | none | sign-off `electrical`, both runs | met |
 | port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | met in both modes | sign-off `clocks`, both runs | met |
-| clock tree | skew at most 100 ps, insertion at most 450 ps at SS | `clk` 334.5 to 456.8 ps, skew 122.3 ps; `pclk` 153.8 to 193.4 ps, skew 39.7 ps (final database) | `tests/clock/check_clock.tcl` on the sign-off run's SS parasitics | `clk` skew and insertion missed, `pclk` met |
+| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 334.5 to 424.3 ps, skew 89.8 ps (functional mode); shift mode 339.4 to 424.3 ps, 84.9 ps; at TT and FF at most 329.2 ps and 73.5 ps; `pclk` at most 193.4 ps and 39.7 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
 | starting utilization | 52% over the L | 51.9% at the floorplan; floorplan check passes | `tests/floorplan` | met |
-| SLVT share | at most 28% of cells | 4.5% | `tests/vt/check_vt.tcl`, run `r5` | met |
-| RVT share after the leakage ECO | at least 35% | 35.0% (39,445 cells swapped in place), standard-cell leakage at TT 175.0 to 136.5 uW | `make leakage_report`, `make check_vt_eco`, `doc/vt_leakage.rst`, run `r5` | met |
-| static IR drop | at most 3% per rail | VDD 1.22%, VSS 1.93% | sign-off `ir`, run `signoff_r5` | met |
-| power | none | 53.4 (53.1 after the leakage ECO) mW at TT on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r5` | recorded |
-| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final netlist | own checks after run `signoff_r5` | met |
+| SLVT share | at most 28% of cells | 4.6% | `tests/vt/check_vt.tcl`, run `r6` | met |
+| RVT share after the leakage ECO | at least 35% | 35.0% (39,472 cells swapped in place), standard-cell leakage at TT 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco`, `doc/vt_leakage.rst`, run `r6` | met |
+| static IR drop | at most 3% per rail | VDD 1.22%, VSS 1.93% | sign-off `ir`, run `signoff_r6` | met |
+| power | none | 53.5 (53.2 after the leakage ECO) mW at TT on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r6` | recorded |
+| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final netlist | own checks after run `signoff_r6` | met |
 | routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | sign-off `routing`, `lvs`, both runs | met |
 | DRC | clean | no judged marker | sign-off `drc`, both runs | met |
-| RTL against netlist | registers paired and equal | 7 of 7 items pass (state encoding kept through synthesis) | sign-off `rtl`, run `signoff_r5` | met |
-| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models equal | sign-off `rebuilt`, run `signoff_r5` | met |
+| RTL against netlist | registers paired and equal | 7 of 7 items pass (state encoding kept through synthesis) | sign-off `rtl`, run `signoff_r6` | met |
+| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models equal | sign-off `rebuilt`, run `signoff_r6` | met |
 
 The figures line of each run is in `runs/signoff.csv` (`--record`), its
-record in `runs/signoff_r5.rst`, and the worst paths at SS and FF in
-`runs/signoff_r5_worst_paths.txt`.
+record in `runs/signoff_r6.rst`, and the worst paths at SS and FF in
+`runs/signoff_r6_worst_paths.txt`.
 
 ## RTL freeze
 
@@ -121,18 +121,29 @@ reference model and its cases; the RTL, frozen; the self-checking testbench
 with its eight runs, coverage and mutants in sign-off and in CI; the
 four-state reset check; the functional and shift constraints; the whole
 flow from synthesis to GDS at full size on the frozen netlist from an empty
-build folder (run `r4`), with the timing ECO, the hold stage and the
-leakage ECO as scripted stages on the routed database (run `r5`); sign-off
-of both databases (`SIGNOFF PASS` with `--release` on both, run
-`r5`); the hand-off views, committed and compared by sign-off; the Vt and leakage report; the integration notes; CI
-within 20 minutes.
+build folder (run `r4`), with the timing ECO, the clock stage, the hold
+stage and the leakage ECO as scripted stages on the routed database (run
+`r6`); sign-off of both databases (`SIGNOFF PASS` with `--release` on both, run `r6`); every own check of
+`make signoff`, the clock check now at SS, TT and FF in both modes; the
+hand-off views, committed and compared by sign-off; the Vt and leakage
+report; the integration notes; CI within 20 minutes.
 
-Closed by run `r5`, against run `signoff_r4`:
+Closed by run `r6`, against run `signoff_r5`:
 
-* hold at FF on the final database (-0.28 ps on one scan hop before, +2.5
-  ps now), by the hold stage after the ECO, which swapped that hop's hold
-  buffer to RVT in place (`runs/r5.rst`);
-* the release runs of both configurations (`runs/signoff_r5.rst`).
+* `clk` skew and insertion: 334.5 to 456.8 ps and 122.3 ps at SS before
+  (three tree attempts recorded in `runs/cts_gated_skew.rst`,
+  `runs/cts_skew_balance.rst`, `runs/cts_clone.rst`), now 334.5 to 424.3
+  ps and 89.8 ps, by the clock stage after the ECO, which swaps the cells
+  of the late branches to a lower threshold voltage in place
+  (`runs/r6.rst`); the clock check passes at SS, TT and FF in both modes.
+
+Closed by run `r5` (commit 8b1954e), against run `signoff_r4`:
+
+* hold at FF on the final database (-0.28 ps on one scan hop before), by
+  the hold stage after the ECO, which swaps the cells of hold paths under
+  2 ps to a higher threshold voltage in place (`runs/r5.rst`); both
+  databases of run `r5` passed `signoff run --release`
+  (`runs/signoff_r5.rst`).
 
 Closed by run `r4`, against run `signoff_r3`:
 
@@ -146,14 +157,8 @@ Closed by run `r4`, against run `signoff_r3`:
 * the ECO stage's detailed route, which now routes the whole block again
   from its guides and passed without DRT-1231 (`runs/r4.rst`).
 
-Open (the first stands in `signoff/pending` with its figure and cause):
+Open, none of it a miss of a target (`signoff/pending` is removed):
 
-* `clk` skew 122.3 ps (limit 100 ps) and insertion up to 456.8 ps
-  (limit 450 ps) from the project's clock check on the final database of
-  run `r5`, after three recorded tree attempts (`runs/cts_gated_skew.rst`,
-  `runs/cts_skew_balance.rst`, `runs/cts_clone.rst`); sign-off's own clock
-  checks (port skew, clock slew) pass. This is the one miss of the
-  project's own checks.
 * Size: 104,528 cells synthesized, within the corrected plan of 104,000
   that the sign-off size check allows 1.5 times, and about twice the
   requirements' estimate of 50,000.
@@ -165,8 +170,15 @@ Open (the first stands in `signoff/pending` with its figure and cause):
   the ECO stage routes the whole block again, so `make signoff` takes about
   five hours on this machine; the SRAM timing views are typical only, so
   paths through the SRAMs are estimates at SS and FF; hold at FF is met by
-  2.2 to 2.5 ps on the scan hop named above, on one set of RC rules for the slow
-  and the fast corner, so a change of extraction can move it.
+  about 2 ps on scan hops into the co-phasing unit's candidate registers,
+  and `clk` skew by 10 ps at SS, on one set of RC rules for the slow and
+  the fast corner, so a change of extraction can move them; the clock
+  check reads the rising edge alone, which every register uses.
+* Not run: `make signoff` from an empty build folder at the release
+  commit. Run `r4` ran every stage through the ECO from an empty build
+  folder at commit ca7b393, and those stages have not changed since; runs
+  `r5` and `r6` restarted from the ECO database by the content stamps. A
+  whole rebuild takes about five hours.
 
 The synthesis front end (yosys-slang) drops clocked writes through a
 part-select with a variable base; the RTL avoids that form.
@@ -232,9 +244,9 @@ configures in `signoff/nyala_pmi.toml` and does not copy or wrap. Only a
 | `make ci` | the continuous-integration checks (`.ci/run` calls it): model self-check, four-state reset check, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check |
 | `make -C tb bench` | every testbench run, as sign-off runs them |
 | `make synth`, `make detail_place`, `make placed` | synthesis, the flow through placement, the placed report and picture |
-| `make cts global_route detail_route eco eco_hold final gds views` | the back end and the hand-off views; the ECO stage and the hold stage after it run before the final stage unless `ECO=0` is given |
+| `make cts global_route detail_route eco eco_clock eco_hold final gds views` | the back end and the hand-off views; the ECO stage, the clock stage and the hold stage run before the final stage unless `ECO=0` is given |
 | `make views_commit` | copies the LEF abstract and both Liberty models into `views/`, which sign-off compares with the rebuilt ones |
 | `make leakage_eco`, `make leakage_gds`, `make leakage_report`, `make check_vt_eco` | the leakage ECO on the final database, its GDS, the Vt and leakage table of both databases, and the RVT floor on the ECO database |
 | `make routed_image`, `make power_sources` | the routed picture from the GDS, the IR feed points from the grid |
-| `make signoff` | the whole flow and the leakage ECO from a clean checkout, the full sign-off run with `--record` on `signoff/nyala_pmi.toml` and `signoff/nyala_pmi_eco.toml`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift, floorplan and utilization over the L, Vt shares, clock skew and insertion), each also on a bad input |
+| `make signoff` | the whole flow and the leakage ECO from a clean checkout, the full sign-off run with `--record` on `signoff/nyala_pmi.toml` and `signoff/nyala_pmi_eco.toml`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift, floorplan and utilization over the L, Vt shares, clock skew and insertion at SS, TT and FF in both modes), each also on a bad input |
 | `make release` | `signoff run --release` on both configurations, after `make signoff` and a committed record |
