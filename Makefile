@@ -149,11 +149,16 @@ include flow/leakage.mk
 
 # sign-off: the whole flow and the leakage ECO, the command on both
 # databases with a record of their figures, then the project's own checks;
-# all always run
+# all always run. The two sign-off runs go side by side on their own cores,
+# the second two minutes later, so that their records of runs/signoff.csv
+# are written apart; each one's output is in build/signoff_<name>.log.
 .PHONY: signoff
 signoff: gds views leakage_gds leakage_report
-	signoff run signoff/$(DESIGN).toml --record; status=$$?; \
-	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
+	taskset -c 0-6 signoff run signoff/$(DESIGN).toml --record -j 7 > build/signoff_$(DESIGN).log 2>&1 & main=$$!; \
+	sleep 120; \
+	taskset -c 7-14 signoff run signoff/$(DESIGN)_eco.toml --record -j 8 > build/signoff_$(DESIGN)_eco.log 2>&1; status=$$?; \
+	wait $$main || status=1; \
+	tail -n 3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_eco.log; \
 	tests/signoff_checks.sh || status=1; \
 	exit $$status
 
