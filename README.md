@@ -212,8 +212,9 @@ at the landing before this change. With it, `tests/ci.sh` took 914 s on this
 machine at commit ca7b393 (run `ci_time`: flow through detailed placement
 728 s on four cores beside a main-flow placement on eight, the function
 checks 635 s beside it, the early sign-off 186 s and the floorplan check
-26 s after it), and the landing's own CI run at commit 16985d8, which
-runs the same checks, passed in 764 s, within the aim of 20 minutes.
+26 s after it). The landings' own CI runs, which run the same checks,
+passed in 764 s at commit 16985d8 and in 639 s at commit cb2c873 (release
+1.0), within the aim of 20 minutes.
 
 ## Layout of the repository
 
