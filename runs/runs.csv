@@ -17,7 +17,7 @@ signoff_r2,7611240,whole sign-off run (FAIL: gatesim rtl ir drc slack clocks ele
 eco_r2,f60f90c,9_eco detailed route stopped (DRT-1231 in pass 2; first attempt out of memory),+0.0006 (repair estimate),,+0.005 (repair estimate),,914 after pass 1,
 place_95dd27e,27c3bd3,6_detail_place (frozen RTL; CI path incl. floorplan check and signoff --early pass),-0.034,,,,,
 place_95dd27e_ties,8ef0696,6_detail_place with a tie cell for each load (44 ties; floorplan check passes),-0.034,,,,,
-place_r3,020777e,6_detail_place (canonicalized synthesis: 104,722 cells),-0.108,-2.462,,,,
+place_r3,020777e,"6_detail_place (canonicalized synthesis: 104,722 cells)",-0.108,-2.462,,,,
 cts_r3_base,020777e + tree stage of efa2a62,7_cts tree built (no gate cloning; stopped before repair),-0.150,-25.615,-0.056,,,14109.9
 cts_r3_clone64,020777e + clone group 64,7_cts tree built (89 clones; stopped before repair),-0.234,-27.509,-0.068,,,14130.5
 cts_r3,537cccc,7_cts (21 clones of 13 gates over 128 registers),+0.005,0.000,+0.009 FF,,,14605.1
@@ -27,11 +27,11 @@ signoff_r3,537cccc (make ECO=0),whole sign-off run (FAIL: slack clocks rebuilt a
 eco_r3,537cccc,9_eco detailed route stopped (DRT-1231 in pass 2 of the reroute; 6264 then 1214 violations),-0.016 (start; extracted),-0.189,-0.011 FF (start; extracted),,1164 in pass 2,
 leakage_eco_r3,a0070ef,11_leakage_eco on the database of signoff_r3 (39485 swaps; RVT 35.0% SLVT 2.8%; no move or reroute),-0.0153 (stage's extraction),,-0.0067 FF (scan_en free),,,14632.0
 eco_r3b,c5edae9,9_eco detailed route stopped (DRT-1231 on the same register D pin in pass 2 of the partial reroute; 6730 then 1282 violations),+0.005 (stage's extraction after repair),,+0.005 (stage's extraction after repair),,1282 in pass 2,
-place_r4,ca7b393 (empty build folder),6_detail_place (synthesis keeps state encoding: 104,528 cells),-0.1375,,,,,
+place_r4,ca7b393 (empty build folder),"6_detail_place (synthesis keeps state encoding: 104,528 cells)",-0.1375,,,,,
 cts_r4,ca7b393,7_cts (cloned gates; setup and hold repaired),0.000,0.000,+0.010 FF,,,14568.3
 grt_r4,ca7b393,8_global_route (no overflow; 741 mm of wire),-0.004,-0.023,+0.010 FF,0,,14605.4
 route_r4,ca7b393,9_detail_route (0 violations after 1h28m at 8 threads; peak 35.4 GB),0.000 (extracted),0.000,-0.0004 FF (extracted),0,0,14605.4
-eco_r4,ca7b393,9_eco (8 resized, 51 hold buffers; whole block routed again from guides: 0 violations after 1h25m; peak 36.0 GB),+0.0093 (sign-off SS),,-0.0003 FF (sign-off),0,0,14609.1
+eco_r4,ca7b393,"9_eco (8 resized, 51 hold buffers; whole block routed again from guides: 0 violations after 1h25m; peak 36.0 GB)",+0.0093 (sign-off SS),,-0.0003 FF (sign-off),0,0,14609.1
 leakage_eco_r4,ca7b393,11_leakage_eco (39446 swaps; RVT 35.0% SLVT 4.5%; no move or reroute),+0.0112 (sign-off SS),,+0.0022 FF (sign-off),0,0,14609.1
 signoff_r4,ca7b393,whole sign-off run of 10_final (FAIL: slack only; 28 passed),+0.0093,0.000,-0.0003 FF,0,0 router; 0 judged DRC,14609.1
 signoff_r4_eco,ca7b393,whole sign-off run of 11_leakage_eco (SIGNOFF PASS; 29 passed),+0.0112,0.000,+0.0022 FF,0,0 router; 0 judged DRC,14609.1
@@ -49,3 +49,6 @@ signoff_r6,25d37c7,whole sign-off run of 10_final of run r6 (SIGNOFF PASS; 29 pa
 signoff_r6_eco,25d37c7,whole sign-off run of 11_leakage_eco of run r6 (SIGNOFF PASS; 29 passed),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
 release_r6,ab99b0c,release run of 10_final of run r6 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0088,0.000,+0.0021 FF,0,0 router; 0 judged DRC,14609.1
 release_r6_eco,4a8938d,release run of 11_leakage_eco of run r6 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
+r7,8a67f48,make signoff from a clean checkout and an empty build folder: synthesis to 11_leakage_eco in 3 h 24 min; 4 h 16 min with sign-off and own checks (13 of 13),+0.009 extracted,0.000,+0.002 FF,0,0 router,14609.1
+signoff_r7,8a67f48,whole sign-off run of 10_final of run r7 (SIGNOFF PASS; 29 passed),+0.0088,0.000,+0.0021 FF,0,0 router; 0 judged DRC,14609.1
+signoff_r7_eco,8a67f48,whole sign-off run of 11_leakage_eco of run r7 (SIGNOFF PASS; 29 passed),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1

@@ -14,8 +14,9 @@ AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, signed off at
 The L-shaped outline leaves the north-east notch to the channel estimator.
 The channel SRAMs and the projection SRAM stand on the south edge of the
 west part, the power SRAM in the south-east corner. The picture shows the
-signal layers M2 to M7 of the final database of run `r6`, with the grid's
-M7 straps among them (`make routed_image`).
+signal layers M2 to M7 of the final database of run `r7`, with the grid's
+M7 straps among them (`make routed_image`; the same picture, byte for byte,
+as that of run `r6`).
 
 ## Targets and results
 
@@ -34,51 +35,64 @@ on both configurations, the commands of `make release` with their core
 counts given (`runs/signoff_r6.rst`). Later commits add the records and
 documents of these runs and a stricter bad-input scan run.
 
+Run `r7` then rebuilt release 1.0 from nothing: a clean checkout of commit
+8a67f48 (release 1.0 with `make signoff` running its two sign-off runs side
+by side), an empty build folder and `make signoff` alone, which built both
+databases from the RTL, ran `signoff run --record` on both and then the own
+checks, in 4 h 16 min (`runs/r7.rst`). Every stage figure of run `r7`
+equals the records of runs `r4` and `r6`; its sign-off runs `signoff_r7`
+and `signoff_r7_eco` printed the same figures lines as `signoff_r6` and
+`signoff_r6_eco` and left `runs/signoff.csv` unchanged; the routed picture
+and the hand-off views came out equal to the committed ones byte for byte.
+
 * Both databases give **SIGNOFF PASS** with `signoff run --release` (30
   checks each, the record comparison among them): the final database
   (`signoff/nyala_pmi.toml`, run `release_r6`) and the leakage ECO
   database (`signoff/nyala_pmi_eco.toml`, the database to hand off, run
-  `release_r6_eco`). The runs that recorded their figures, `signoff_r6`
-  and `signoff_r6_eco`, gave SIGNOFF PASS as well (29 checks each).
-* The project's own checks (`tests/signoff_checks.sh`, after `signoff_r6`)
-  pass 13 of 13, the clock check among them at SS, TT and FF in both
-  modes.
+  `release_r6_eco`). The runs that recorded their figures gave SIGNOFF
+  PASS as well (29 checks each): `signoff_r6` and `signoff_r6_eco`, and on
+  the databases rebuilt from a clean checkout, `signoff_r7` and
+  `signoff_r7_eco`.
+* The project's own checks (`tests/signoff_checks.sh`, after `signoff_r6`
+  and again in `make signoff` of run `r7`) pass 13 of 13, the clock check
+  among them at SS, TT and FF in both modes.
 * `signoff/pending` is empty and has been removed: no miss is open.
 
 So the block is **signed off**: release 1.0 meets every target of the
 table below, with the weaknesses listed under "What is closed and what is
 open".
 
-Figures below are from run `r6` and its sign-off runs unless another run is
-named.
+Figures below are from run `r7` (commit 8a67f48) and its sign-off runs
+unless another run is named; run `r6` gave the same figures.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| function | bit-exact with the model | every report of the 19 generated cases bit-exact, 8 bench runs | sign-off `bench`, runs `signoff_r6`, `signoff_r6_eco` | met |
-| gate-level simulation | bench passes on both netlists from random starts | passes | sign-off `gatesim`, runs `signoff_r6`, `signoff_r6_eco` | met |
-| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal, run `signoff_r6` | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass | sign-off `coverage`, `mutants`, run `signoff_r6` | met |
-| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 104,528 cells synthesized | sign-off `size`, run `signoff_r6` | met against the plan, twice the estimate |
-| outline | die at most 50,926 um2 | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, run `signoff_r6` | met |
-| core clock, setup | 1.0 GHz at SS | met in both databases, both modes | sign-off `slack`, runs `signoff_r6`, `signoff_r6_eco` | met |
-| hold at SS, TT and FF | met | worst at FF: +2.1 ps on the final database, +2.5 ps after the leakage ECO, both modes | sign-off `slack`, runs `signoff_r6`, `signoff_r6_eco` | met |
+| function | bit-exact with the model | every report of the 19 generated cases bit-exact, 8 bench runs | sign-off `bench`, runs `signoff_r7`, `signoff_r7_eco` | met |
+| gate-level simulation | bench passes on both netlists from random starts | passes | sign-off `gatesim`, runs `signoff_r7`, `signoff_r7_eco` | met |
+| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal, run `signoff_r7` | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass | sign-off `coverage`, `mutants`, run `signoff_r7` | met |
+| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 104,528 cells synthesized | sign-off `size`, run `signoff_r7` | met against the plan, twice the estimate |
+| outline | die at most 50,926 um2 | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, run `signoff_r7` | met |
+| core clock, setup | 1.0 GHz at SS | met in both databases, both modes | sign-off `slack`, runs `signoff_r7`, `signoff_r7_eco` | met |
+| hold at SS, TT and FF | met | worst at FF: +2.1 ps on the final database, +2.5 ps after the leakage ECO, both modes | sign-off `slack`, runs `signoff_r7`, `signoff_r7_eco` | met |
 | electrical | no slew, capacitance or fanout miss | none | sign-off `electrical`, both runs | met |
 | port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | met in both modes | sign-off `clocks`, both runs | met |
 | clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 334.5 to 424.3 ps, skew 89.8 ps (functional mode); shift mode 339.4 to 424.3 ps, 84.9 ps; at TT and FF at most 329.2 ps and 73.5 ps; `pclk` at most 193.4 ps and 39.7 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
 | starting utilization | 52% over the L | 51.9% at the floorplan; floorplan check passes | `tests/floorplan` | met |
-| SLVT share | at most 28% of cells | 4.6% | `tests/vt/check_vt.tcl`, run `r6` | met |
-| RVT share after the leakage ECO | at least 35% | 35.0% (39,472 cells swapped in place), standard-cell leakage at TT 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco`, `doc/vt_leakage.rst`, run `r6` | met |
-| static IR drop | at most 3% per rail | VDD 1.22%, VSS 1.93% | sign-off `ir`, run `signoff_r6` | met |
-| power | none | 53.5 (53.2 after the leakage ECO) mW at TT on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r6` | recorded |
-| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final netlist | own checks after run `signoff_r6` | met |
+| SLVT share | at most 28% of cells | 4.6% | `tests/vt/check_vt.tcl`, run `r7` | met |
+| RVT share after the leakage ECO | at least 35% | 35.0% (39,472 cells swapped in place), standard-cell leakage at TT 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco`, `doc/vt_leakage.rst`, run `r7` | met |
+| static IR drop | at most 3% per rail | VDD 1.22%, VSS 1.93% | sign-off `ir`, run `signoff_r7` | met |
+| power | none | 53.5 (53.2 after the leakage ECO) mW at TT on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r7` | recorded |
+| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final netlist | own checks in `make signoff` of run `r7` | met |
 | routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | sign-off `routing`, `lvs`, both runs | met |
 | DRC | clean | no judged marker | sign-off `drc`, both runs | met |
-| RTL against netlist | registers paired and equal | 7 of 7 items pass (state encoding kept through synthesis) | sign-off `rtl`, run `signoff_r6` | met |
-| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models equal | sign-off `rebuilt`, run `signoff_r6` | met |
+| RTL against netlist | registers paired and equal | 7 of 7 items pass (state encoding kept through synthesis) | sign-off `rtl`, run `signoff_r7` | met |
+| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models equal | sign-off `rebuilt`, run `signoff_r7` | met |
 
-The figures line of each run is in `runs/signoff.csv` (`--record`), its
-record in `runs/signoff_r6.rst`, and the worst paths at SS and FF in
-`runs/signoff_r6_worst_paths.txt`.
+The figures line of each run is in `runs/signoff.csv` (`--record`), the
+record of run `r7` and its sign-off runs in `runs/r7.rst` (the items of
+each check as listed for run `r6` in `runs/signoff_r6.rst`), and the worst
+paths at SS and FF in `runs/signoff_r7_worst_paths.txt`.
 
 ## RTL freeze
 
@@ -121,12 +135,21 @@ reference model and its cases; the RTL, frozen; the self-checking testbench
 with its eight runs, coverage and mutants in sign-off and in CI; the
 four-state reset check; the functional and shift constraints; the whole
 flow from synthesis to GDS at full size on the frozen netlist from an empty
-build folder (run `r4`), with the timing ECO, the clock stage, the hold
-stage and the leakage ECO as scripted stages on the routed database (run
-`r6`); sign-off of both databases (`SIGNOFF PASS` with `--release` on both, run `r6`); every own check of
+build folder (run `r4`, and with every later stage, sign-off and the own
+checks, `make signoff` alone from a clean checkout in run `r7`), with the
+timing ECO, the clock stage, the hold stage and the leakage ECO as scripted
+stages on the routed database (run `r6`); sign-off of both databases
+(`SIGNOFF PASS` with `--release` on both, run `r6`); every own check of
 `make signoff`, the clock check now at SS, TT and FF in both modes; the
 hand-off views, committed and compared by sign-off; the Vt and leakage
 report; the integration notes; CI within 20 minutes.
+
+Closed by run `r7` (commit 8a67f48):
+
+* `make signoff` from a clean checkout and an empty build folder, not run
+  before at the release commit: it rebuilt both databases with the figures
+  of run `r6` and gave SIGNOFF PASS on both configurations and 13 of 13
+  own checks, in 4 h 16 min (`runs/r7.rst`).
 
 Closed by run `r6`, against run `signoff_r5`:
 
@@ -166,19 +189,15 @@ Open, none of it a miss of a target (`signoff/pending` is removed):
   few units and rounds coarsely (specification, Scorer); four surviving
   mutants cannot be seen at the ports (reasons in `doc/verification.rst`);
   the two scorer mutants that the noise cases catch rest on one report word
-  each; detailed routing needs about 36 GB of memory and 1 h 25 min, and
-  the ECO stage routes the whole block again, so `make signoff` takes about
-  five hours on this machine; the SRAM timing views are typical only, so
+  each; detailed routing needs 35 to 38 GB of memory and about an hour on
+  eight threads, and the ECO stage routes the whole block again, so `make
+  signoff` took 4 h 16 min in run `r7` (about five hours on the slower
+  machine of run `r4`); the SRAM timing views are typical only, so
   paths through the SRAMs are estimates at SS and FF; hold at FF is met by
   about 2 ps on scan hops into the co-phasing unit's candidate registers,
   and `clk` skew by 10 ps at SS, on one set of RC rules for the slow and
   the fast corner, so a change of extraction can move them; the clock
   check reads the rising edge alone, which every register uses.
-* Not run: `make signoff` from an empty build folder at the release
-  commit. Run `r4` ran every stage through the ECO from an empty build
-  folder at commit ca7b393, and those stages have not changed since; runs
-  `r5` and `r6` restarted from the ECO database by the content stamps. A
-  whole rebuild takes about five hours.
 
 The synthesis front end (yosys-slang) drops clocked writes through a
 part-select with a variable base; the RTL avoids that form.
