@@ -165,3 +165,30 @@ The clock check's lines on this run's parasitics::
     clock: PASS shift SS pclk insertion 167.8 to 193.4 ps (limit 450), skew 25.6 ps (limit 100)
     clock: PASS shift TT clk insertion 259.4 to 325.7 ps (limit 450), skew 66.3 ps (limit 100)
     clock: PASS shift TT pclk insertion 120.8 to 139.2 ps (limit 450), skew 18.4 ps (limit 100)
+
+
+Release runs
+------------
+
+``signoff run --release`` then ran on the databases of this run, in the
+same clean checkout of commit 8a67f48, whose ``runs/signoff.csv`` is the
+committed one (the record runs above left it unchanged):
+
+* ``release_r7``: ``signoff run signoff/nyala_pmi.toml --release -j 7
+  --out build/signoff_release`` on cores 0 to 6, 21:08 to 21:45;
+* ``release_r7_eco``: ``signoff run signoff/nyala_pmi_eco.toml --release
+  -j 8 --out build/signoff_release_eco`` on cores 7 to 14, two minutes
+  later, 21:10 to 21:44.
+
+The command's last lines::
+
+    release_r7:
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nyala_pmi: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    release_r7_eco:
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nyala_pmi_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both printed the same figures lines as ``signoff_r7`` and
+``signoff_r7_eco``.

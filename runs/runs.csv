@@ -52,3 +52,5 @@ release_r6_eco,4a8938d,release run of 11_leakage_eco of run r6 (signoff run --re
 r7,8a67f48,make signoff from a clean checkout and an empty build folder: synthesis to 11_leakage_eco in 3 h 24 min; 4 h 16 min with sign-off and own checks (13 of 13),+0.009 extracted,0.000,+0.002 FF,0,0 router,14609.1
 signoff_r7,8a67f48,whole sign-off run of 10_final of run r7 (SIGNOFF PASS; 29 passed),+0.0088,0.000,+0.0021 FF,0,0 router; 0 judged DRC,14609.1
 signoff_r7_eco,8a67f48,whole sign-off run of 11_leakage_eco of run r7 (SIGNOFF PASS; 29 passed),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
+release_r7,8a67f48,release run of 10_final of run r7 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0088,0.000,+0.0021 FF,0,0 router; 0 judged DRC,14609.1
+release_r7_eco,8a67f48,release run of 11_leakage_eco of run r7 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1

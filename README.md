@@ -44,15 +44,18 @@ equals the records of runs `r4` and `r6`; its sign-off runs `signoff_r7`
 and `signoff_r7_eco` printed the same figures lines as `signoff_r6` and
 `signoff_r6_eco` and left `runs/signoff.csv` unchanged; the routed picture
 and the hand-off views came out equal to the committed ones byte for byte.
+`signoff run --release` on the databases of run `r7`, in the same checkout,
+gave SIGNOFF PASS on both configurations (runs `release_r7` and
+`release_r7_eco`).
 
 * Both databases give **SIGNOFF PASS** with `signoff run --release` (30
   checks each, the record comparison among them): the final database
-  (`signoff/nyala_pmi.toml`, run `release_r6`) and the leakage ECO
-  database (`signoff/nyala_pmi_eco.toml`, the database to hand off, run
-  `release_r6_eco`). The runs that recorded their figures gave SIGNOFF
-  PASS as well (29 checks each): `signoff_r6` and `signoff_r6_eco`, and on
-  the databases rebuilt from a clean checkout, `signoff_r7` and
-  `signoff_r7_eco`.
+  (`signoff/nyala_pmi.toml`, runs `release_r6` and `release_r7`) and the
+  leakage ECO database (`signoff/nyala_pmi_eco.toml`, the database to hand
+  off, runs `release_r6_eco` and `release_r7_eco`). The runs that recorded
+  their figures gave SIGNOFF PASS as well (29 checks each): `signoff_r6`
+  and `signoff_r6_eco`, and on the databases rebuilt from a clean checkout,
+  `signoff_r7` and `signoff_r7_eco`.
 * The project's own checks (`tests/signoff_checks.sh`, after `signoff_r6`
   and again in `make signoff` of run `r7`) pass 13 of 13, the clock check
   among them at SS, TT and FF in both modes.
@@ -139,17 +142,18 @@ build folder (run `r4`, and with every later stage, sign-off and the own
 checks, `make signoff` alone from a clean checkout in run `r7`), with the
 timing ECO, the clock stage, the hold stage and the leakage ECO as scripted
 stages on the routed database (run `r6`); sign-off of both databases
-(`SIGNOFF PASS` with `--release` on both, run `r6`); every own check of
-`make signoff`, the clock check now at SS, TT and FF in both modes; the
-hand-off views, committed and compared by sign-off; the Vt and leakage
-report; the integration notes; CI within 20 minutes.
+(`SIGNOFF PASS` with `--release` on both, runs `r6` and `r7`); every own
+check of `make signoff`, the clock check now at SS, TT and FF in both
+modes; the hand-off views, committed and compared by sign-off; the Vt and
+leakage report; the integration notes; CI within 20 minutes.
 
 Closed by run `r7` (commit 8a67f48):
 
 * `make signoff` from a clean checkout and an empty build folder, not run
   before at the release commit: it rebuilt both databases with the figures
   of run `r6` and gave SIGNOFF PASS on both configurations and 13 of 13
-  own checks, in 4 h 16 min (`runs/r7.rst`).
+  own checks, in 4 h 16 min; `signoff run --release` passed on both
+  databases after it (`runs/r7.rst`).
 
 Closed by run `r6`, against run `signoff_r5`:
 
