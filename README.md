@@ -237,7 +237,9 @@ machine at commit ca7b393 (run `ci_time`: flow through detailed placement
 checks 635 s beside it, the early sign-off 186 s and the floorplan check
 26 s after it). The landings' own CI runs, which run the same checks,
 passed in 764 s at commit 16985d8 and in 639 s at commit cb2c873 (release
-1.0), within the aim of 20 minutes.
+1.0), within the aim of 20 minutes. `.ci/run` in a fresh clone of commit
+cd7f4a6 (the records of run `r7`), with an empty `HOME`, passed 6 of 6
+checks in 592 s on the machine of run `r7`.
 
 ## Layout of the repository
 
