@@ -85,4 +85,5 @@ max = 48000
 # outline fixed at RTL freeze: 52% over the L gives a 318.60 x 159.84 um die (bounding box 50,925 um2)
 [[goal]]
 figure = "die_area_um2"
+min = 50924
 max = 50926
