@@ -209,18 +209,29 @@ module pmi_sequencer (
 
   always_ff @(posedge done_clk) begin
     if (rst) begin
-      done_err   <= 1'b0;
       report_seq <= 8'd0;
     end else begin
-      done_err   <= report_error;
       report_seq <= report_seq + 8'd1;
     end
   end
 
+  // A raised request and its flag are held through rst until the acknowledge
+  // has crossed, so that a core reset right after a report can't cut the
+  // request short of a pclk period or change the flag while it is taken.
+  logic flag_clk;
+
+  pmi_clock_gate u_flag_gate (
+    .clk     (clk),
+    .enable  (done_raise && !rst),
+    .scan_en (scan_en),
+    .gclk    (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk)
+    done_err <= report_error;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      done_req <= 1'b0;
-    end else if (done_raise) begin
+    if (done_raise && !rst) begin
       done_req <= 1'b1;
     end else if (done_ack_sync) begin
       done_req <= 1'b0;
