@@ -345,9 +345,9 @@ def wideband_amplitude_sweep(proj, shifts, noise_v, steps, phases, kept, beams_l
                 if j == 0:
                     c1, c2 = scorer(h, ZERO, noise_v[s], nf, 128)
                 elif j == 1:
-                    c1, c2 = scorer(h, g[2], noise_v[s], 2 * nf, 256 * beams_l)
+                    c1, c2 = scorer(h, g[2], noise_v[s], 2 * nf, 512 * beams_l)
                 else:
-                    c1, c2 = scorer(g[1], h, noise_v[s], 256 * beams_l, 2 * nf)
+                    c1, c2 = scorer(g[1], h, noise_v[s], 512 * beams_l, 2 * nf)
                 total += c1 + c2
             assert -(1 << 23) <= total < 1 << 23
             totals.append(total)

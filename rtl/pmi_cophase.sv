@@ -1210,7 +1210,7 @@ module pmi_cophase (
   assign scaled_noise      = ({1'b0, noise} + ((33'd1 << {issue_shift, 1'b0}) >> 1)) >> {issue_shift, 1'b0};
 
   always_comb begin
-    fixed_weight    = 12'({beams, 8'd0});
+    fixed_weight    = 12'({beams, 9'd0});
     searched_weight = 12'(11'd128 * (2 * beams - 1)) + 12'(issue_a2);
   end
 
