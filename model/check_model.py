@@ -46,7 +46,7 @@ def check_log(rng):
         x = rng.randrange(1, 1 << rng.randint(1, 62))
         error = pm.l2(x) - 256 * math.log2(x)
         worst = (min(worst[0], error), max(worst[1], error))
-        expect(-256 * math.log2(1 + 1 / 64) - 0.5 <= error <= 0.5, "L2(%d) off by %.2f" % (x, error))
+        expect(abs(error) <= 256 * math.log2(1 + 1 / 128) + 0.5, "L2(%d) off by %.2f" % (x, error))
     return "L2 against 256 log2: error %.2f to %.2f" % worst
 
 

@@ -259,10 +259,12 @@ def l2(x):
     assert x >= 1
     e = bitlen(x) - 1
     if e >= 6:
-        f = (x >> (e - 6)) & 63
+        m = rnd(x, e - 6)
     else:
-        f = (x << (6 - e)) & 63
-    return 256 * e + T[f]
+        m = x << (6 - e)
+    if m == 128:
+        e, m = e + 1, 64
+    return 256 * e + T[m - 64]
 
 
 def scorer(g1, g2, v, w1, w2):

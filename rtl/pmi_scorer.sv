@@ -45,10 +45,11 @@ module pmi_scorer (
     return {high, low};
   endfunction
 
-  function automatic logic [5:0] mantissa(input logic [63:0] x, input logic [5:0] e);
-    logic [69:0] padded;
-    padded = {x, 6'd0} >> e;
-    return padded[5:0];
+  // the six bits below the leading one and the next bit down, for rounding
+  function automatic logic [6:0] mantissa(input logic [63:0] x, input logic [5:0] e);
+    logic [70:0] padded;
+    padded = {x, 7'd0} >> e;
+    return padded[6:0];
   endfunction
 
   function automatic logic [7:0] log_table(input logic [5:0] f);
@@ -123,6 +124,13 @@ module pmi_scorer (
   // Sums use a parallel-prefix carry and products an AND array reduced in
   // carry-save layers, since synthesis otherwise maps every adder to a ripple chain.
   localparam int ROWS = 108;
+
+  // a mantissa that rounds up to 64 moves the exponent up by one
+  function automatic logic [13:0] log2_value(input logic [5:0] e, input logic [6:0] m);
+    logic [6:0] f;
+    f = {1'b0, m[6:1]} + {6'd0, m[0]};
+    return {e + {5'd0, f[6]}, log_table(f[5:0])};
+  endfunction
 
   function automatic logic [63:0] add2(input logic [63:0] a, input logic [63:0] b);
     logic [63:0] carry;
@@ -394,7 +402,7 @@ module pmi_scorer (
     s5_a_exp[0]     <= leading_one({33'd0, s4_a1});
     s5_a_exp[1]     <= leading_one({33'd0, s4_a2});
     for (int k = 0; k < 2; k++)
-      s5_noise_log[k] <= {s4_noise_exp[k], log_table(mantissa({34'd0, s4_noise[k]}, s4_noise_exp[k]))};
+      s5_noise_log[k] <= log2_value(s4_noise_exp[k], mantissa({34'd0, s4_noise[k]}, s4_noise_exp[k]));
   end
 
   // stage 6: determinant, A logarithms
@@ -417,15 +425,15 @@ module pmi_scorer (
 
   always_ff @(posedge stage_clk[6]) begin
     s6_det          <= 62'(add2(det_pair[0], det_pair[1]));
-    s6_a_log[0]     <= {s5_a_exp[0], log_table(mantissa({33'd0, s5_a1}, s5_a_exp[0]))};
-    s6_a_log[1]     <= {s5_a_exp[1], log_table(mantissa({33'd0, s5_a2}, s5_a_exp[1]))};
+    s6_a_log[0]     <= log2_value(s5_a_exp[0], mantissa({33'd0, s5_a1}, s5_a_exp[0]));
+    s6_a_log[1]     <= log2_value(s5_a_exp[1], mantissa({33'd0, s5_a2}, s5_a_exp[1]));
     s6_noise_log[0] <= s5_noise_log[0];
     s6_noise_log[1] <= s5_noise_log[1];
   end
 
   // stage 7: leading one and mantissa of the determinant, log sums of the subtrahends
   logic [5:0]  s7_exp;
-  logic [5:0]  s7_fraction;
+  logic [6:0]  s7_mantissa;
   logic [14:0] s7_sum1;
   logic [14:0] s7_sum2;
   logic [5:0]  det_exp;
@@ -434,16 +442,16 @@ module pmi_scorer (
 
   always_ff @(posedge stage_clk[7]) begin
     s7_exp      <= det_exp;
-    s7_fraction <= mantissa({2'd0, s6_det}, det_exp);
+    s7_mantissa <= mantissa({2'd0, s6_det}, det_exp);
     s7_sum1     <= 15'(add2(64'(s6_noise_log[0]), 64'(s6_a_log[1])));
     s7_sum2     <= 15'(add2(64'(s6_noise_log[1]), 64'(s6_a_log[0])));
   end
 
-  // stage 8: table
+  // stage 8: rounding and table
   logic [43:0] s8_logs;
 
   always_ff @(posedge stage_clk[8])
-    s8_logs <= {s7_sum2, s7_sum1, s7_exp, log_table(s7_fraction)};
+    s8_logs <= {s7_sum2, s7_sum1, log2_value(s7_exp, s7_mantissa)};
 
   // stages 9 to 13: delay to the 14-cycle latency that the search schedule is built on
   logic [43:0] delayed_logs [8:13];
