@@ -125,11 +125,83 @@ module pmi_scorer (
   // carry-save layers, since synthesis otherwise maps every adder to a ripple chain.
   localparam int ROWS = 108;
 
-  // a mantissa that rounds up to 64 moves the exponent up by one
+  // the table one entry on, for a mantissa rounded up; 63 rounds up to the next exponent
+  function automatic logic [7:0] log_table_next(input logic [5:0] f);
+    case (f)
+      6'd0: return 8'd6;
+      6'd1: return 8'd11;
+      6'd2: return 8'd17;
+      6'd3: return 8'd22;
+      6'd4: return 8'd28;
+      6'd5: return 8'd33;
+      6'd6: return 8'd38;
+      6'd7: return 8'd44;
+      6'd8: return 8'd49;
+      6'd9: return 8'd54;
+      6'd10: return 8'd59;
+      6'd11: return 8'd63;
+      6'd12: return 8'd68;
+      6'd13: return 8'd73;
+      6'd14: return 8'd78;
+      6'd15: return 8'd82;
+      6'd16: return 8'd87;
+      6'd17: return 8'd92;
+      6'd18: return 8'd96;
+      6'd19: return 8'd100;
+      6'd20: return 8'd105;
+      6'd21: return 8'd109;
+      6'd22: return 8'd113;
+      6'd23: return 8'd118;
+      6'd24: return 8'd122;
+      6'd25: return 8'd126;
+      6'd26: return 8'd130;
+      6'd27: return 8'd134;
+      6'd28: return 8'd138;
+      6'd29: return 8'd142;
+      6'd30: return 8'd146;
+      6'd31: return 8'd150;
+      6'd32: return 8'd154;
+      6'd33: return 8'd157;
+      6'd34: return 8'd161;
+      6'd35: return 8'd165;
+      6'd36: return 8'd169;
+      6'd37: return 8'd172;
+      6'd38: return 8'd176;
+      6'd39: return 8'd179;
+      6'd40: return 8'd183;
+      6'd41: return 8'd186;
+      6'd42: return 8'd190;
+      6'd43: return 8'd193;
+      6'd44: return 8'd197;
+      6'd45: return 8'd200;
+      6'd46: return 8'd203;
+      6'd47: return 8'd207;
+      6'd48: return 8'd210;
+      6'd49: return 8'd213;
+      6'd50: return 8'd216;
+      6'd51: return 8'd220;
+      6'd52: return 8'd223;
+      6'd53: return 8'd226;
+      6'd54: return 8'd229;
+      6'd55: return 8'd232;
+      6'd56: return 8'd235;
+      6'd57: return 8'd238;
+      6'd58: return 8'd241;
+      6'd59: return 8'd244;
+      6'd60: return 8'd247;
+      6'd61: return 8'd250;
+      6'd62: return 8'd253;
+      default: return 8'd0;
+    endcase
+  endfunction
+
+  // log2 of the mantissa rounded on its seventh bit, without an adder in the path
   function automatic logic [13:0] log2_value(input logic [5:0] e, input logic [6:0] m);
-    logic [6:0] f;
-    f = {1'b0, m[6:1]} + {6'd0, m[0]};
-    return {e + {5'd0, f[6]}, log_table(f[5:0])};
+    logic [5:0] exponent;
+    logic [7:0] fraction;
+    exponent = (&m) ? e + 6'd1 : e;
+    fraction = m[0] ? log_table_next(m[6:1]) : log_table(m[6:1]);
+    return {exponent, fraction};
   endfunction
 
   function automatic logic [63:0] add2(input logic [63:0] a, input logic [63:0] b);
@@ -363,7 +435,7 @@ module pmi_scorer (
     end
   end
 
-  // stage 5: product A1 A2 and cross square X as sum and carry words, noise logarithm
+  // stage 5: product A1 A2 and cross square X as sum and carry words, noise mantissas
   logic [61:0]           s5_product_sum;
   logic [61:0]           s5_product_carry;
   logic [1:0][63:0]      product_pair;
@@ -372,7 +444,8 @@ module pmi_scorer (
   logic [30:0]           s5_a1;
   logic [30:0]           s5_a2;
   logic [5:0]            s5_a_exp [2];
-  logic [13:0]           s5_noise_log [2];
+  logic [5:0]            s5_noise_exp [2];
+  logic [6:0]            s5_noise_mantissa [2];
   logic [1:0][63:0]      cross_pair;
   logic [ROWS-1:0][63:0] cross_rows;
   logic [24:0][63:0]     real_rows;
@@ -401,11 +474,13 @@ module pmi_scorer (
     s5_a2           <= s4_a2;
     s5_a_exp[0]     <= leading_one({33'd0, s4_a1});
     s5_a_exp[1]     <= leading_one({33'd0, s4_a2});
-    for (int k = 0; k < 2; k++)
-      s5_noise_log[k] <= log2_value(s4_noise_exp[k], mantissa({34'd0, s4_noise[k]}, s4_noise_exp[k]));
+    for (int k = 0; k < 2; k++) begin
+      s5_noise_exp[k]      <= s4_noise_exp[k];
+      s5_noise_mantissa[k] <= mantissa({34'd0, s4_noise[k]}, s4_noise_exp[k]);
+    end
   end
 
-  // stage 6: determinant, A logarithms
+  // stage 6: determinant, A and noise logarithms
   logic [61:0]           s6_det;
   logic [13:0]           s6_a_log [2];
   logic [13:0]           s6_noise_log [2];
@@ -427,8 +502,8 @@ module pmi_scorer (
     s6_det          <= 62'(add2(det_pair[0], det_pair[1]));
     s6_a_log[0]     <= log2_value(s5_a_exp[0], mantissa({33'd0, s5_a1}, s5_a_exp[0]));
     s6_a_log[1]     <= log2_value(s5_a_exp[1], mantissa({33'd0, s5_a2}, s5_a_exp[1]));
-    s6_noise_log[0] <= s5_noise_log[0];
-    s6_noise_log[1] <= s5_noise_log[1];
+    s6_noise_log[0] <= log2_value(s5_noise_exp[0], s5_noise_mantissa[0]);
+    s6_noise_log[1] <= log2_value(s5_noise_exp[1], s5_noise_mantissa[1]);
   end
 
   // stage 7: leading one and mantissa of the determinant, log sums of the subtrahends
