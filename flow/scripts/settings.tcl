@@ -28,8 +28,8 @@ set thread_count 8
 set site asap7sc7p5t
 set row_height 0.27
 set target_utilization 0.52
-# fixed from the synthesized area at RTL freeze; empty until then
-set outline_height {}
+# frozen outline: core H of 158.76 um, die 318.60 x 159.84 um
+set outline_height 158.76
 set notch_width_fraction 0.4
 set notch_height_fraction 0.5
 set core_margin 0.54

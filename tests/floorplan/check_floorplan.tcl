@@ -174,6 +174,20 @@ item "L outline" {
     [um $width] [um $height] [um $notch_width] [um $notch_height] [um $margin]
 }
 
+# the outline frozen at RTL freeze, whatever netlist the floorplan read
+item "frozen outline" {
+  if {$outline_height eq ""} {
+    error "the flow settings give no frozen outline height"
+  }
+  lassign $die dx0 dy0 dx1 dy1
+  set frozen_width [expr {round((2 * $outline_height + 2 * $core_margin) * $dbu)}]
+  set frozen_height [expr {round(($outline_height + 2 * $core_margin) * $dbu)}]
+  if {$dx1 - $dx0 != $frozen_width || $dy1 - $dy0 != $frozen_height} {
+    error "die [um [expr {$dx1 - $dx0}]] x [um [expr {$dy1 - $dy0}]] um, frozen at [um $frozen_width] x [um $frozen_height] um"
+  }
+  format "die %s x %s um as frozen" [um $frozen_width] [um $frozen_height]
+}
+
 # whether a routed wire has a point inside a box
 # The wire's bounding box comes back as a type that Tcl cannot read, so the
 # wire is decoded point by point.
