@@ -10,25 +10,32 @@ in the block's north-east notch, and reads it through the views below.
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/views`` from the final
-database ``build/pnr/10_final.odb``. ``make views_commit`` copies the
-abstract and the two timing models into ``views/``, where they are
-committed, and sign-off compares the committed copies with the ones just
-built (the abstract exactly, Liberty figures within 1% or 0.5 ps). The
-layout, netlist, parasitics and constraints are rebuilt and never
-committed. The committed abstract and models are those of run ``r6``,
-whose clock stage moved the clock arrival at some port registers by about
-7 ps at SS, and its sign-off run ``signoff_r6`` compared them.
+``make views`` writes every view into ``build/views`` from the leakage ECO
+database ``build/pnr/11_leakage_eco.odb``, the database handed off. The
+ECO's threshold voltage swaps change port paths as well (output hold at FF
+on ``apb_prdata[19]`` is +41.4 ps on the final database and +52.3 ps on the
+leakage ECO database in runs ``signoff_r6`` and ``signoff_r6_eco``), so no
+view is taken from the final database.
+
+``make views_commit`` copies the abstract and the two timing models into
+``views/``, where they are committed. The sign-off of the leakage ECO
+database (``signoff/nyala_pmi_eco.toml``) compares the committed copies
+with the ones just built (the abstract exactly, Liberty figures within 1%
+or 0.5 ps). The sign-off of the final database makes no such comparison,
+since none of its views is built. The layout, netlist, parasitics and
+constraints are rebuilt and never committed. The committed abstract and
+models are still those of the final database of run ``r6``, so the
+comparison fails until they are written again from a leakage ECO database.
 
 =============  ===============================================  ========================================================
 view           file                                             contents
 =============  ===============================================  ========================================================
-layout         ``nyala_pmi.gds``                                the final layout, with the six SRAMs as empty cells
+layout         ``nyala_pmi.gds``                                the leakage ECO layout, with the six SRAMs as empty cells
 abstract       ``nyala_pmi.lef``                                outline, signal pins, ``VDD`` and ``VSS`` on M9, and
                                                                 obstructions on every layer cut back to the L
 timing models  ``nyala_pmi_ss.lib``, ``nyala_pmi_ff.lib``       functional mode, one corner each, clock latency included
-netlist        ``nyala_pmi.v``                                  the final netlist without filler and tap cells
-parasitics     ``nyala_pmi_ss.spef``, ``nyala_pmi_ff.spef``     extraction of the routed database, one for each corner
+netlist        ``nyala_pmi.v``                                  the leakage ECO netlist without filler and tap cells
+parasitics     ``nyala_pmi_ss.spef``, ``nyala_pmi_ff.spef``     extraction of the leakage ECO database, one for each corner
 constraints    ``nyala_pmi_func.sdc``, ``nyala_pmi_shift.sdc``  the constraints of each mode as resolved on the layout
 scan chains    ``nyala_pmi_scan_chains.txt``                    chain, clock, position and name of every scan flop
 =============  ===============================================  ========================================================
@@ -81,7 +88,8 @@ Pins
 Pins are 0.024 x 0.2 um, on the routing tracks of their layer and spread
 evenly over their span in the order given. The positions below are pin
 centres, read from the abstract of the placed database of commit 020777e.
-Only the floorplan places pins, so the final database keeps them.
+Only the floorplan places pins, so the final and the leakage ECO database
+keep them.
 
 ============================  =======================================================  =====  ==================================  ====
 interface                     ports, in order                                          layer  pin centres (um)                    pins

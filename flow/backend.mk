@@ -84,13 +84,16 @@ gds: $(PNR_DIR)/10_final.gds
 
 # hand-off views
 #
+# Every view comes from the leakage ECO database, the one handed off, since
+# its swaps change the delays of port paths too.
+#
 # The Liberty model and SPEF of each corner come from a session with that
 # corner alone, the abstract from the slow one. Each mode's constraints are
 # written in a session of their own at SS, on the slow SPEF read back, since
 # one session can't take a second SDC cleanly.
 
 VIEW_DIR := build/views
-VIEW_INPUT := $(PNR_DIR)/10_final.odb
+VIEW_INPUT := $(PNR_DIR)/11_leakage_eco.odb
 VIEW_RUN = STAGE_INPUT=$(VIEW_INPUT) VIEW_DIR=$(VIEW_DIR) $(RUN_OPENROAD) $(SCRIPTS)/views.tcl
 
 # model and parasitics of one corner
@@ -110,16 +113,17 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_DIR)/$(DESIGN)_s
 	  || { tail -n 20 $(VIEW_DIR)/logs/mode_$*.log; exit 1; }
 	@grep '^views ' $(VIEW_DIR)/logs/mode_$*.log
 
-$(VIEW_DIR)/$(DESIGN).v: $(PNR_DIR)/10_final.v
+$(VIEW_DIR)/$(DESIGN).v: $(PNR_DIR)/11_leakage_eco.v
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/$(DESIGN).gds: $(PNR_DIR)/10_final.gds
+$(VIEW_DIR)/$(DESIGN).gds: $(PNR_DIR)/11_leakage_eco.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# chain order for the tester, as the scan stitch stage wrote it
-$(VIEW_DIR)/$(DESIGN)_scan_chains.txt: $(PNR_DIR)/10_final.odb
+# chain order for the tester, as the scan stitch stage wrote it, which the
+# ECO's swaps in place leave unchanged
+$(VIEW_DIR)/$(DESIGN)_scan_chains.txt: $(VIEW_INPUT)
 	@mkdir -p $(VIEW_DIR)
 	cp $(SCAN_CHAIN_FILE) $@
 

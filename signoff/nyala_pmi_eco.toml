@@ -57,9 +57,22 @@ reason = "ENABLE and the four-phase request and acknowledge levels of the snapsh
 scheme = "qualified"
 from = ["u_sequencer.done_err"]
 to = ["u_apb_regs.irq_status", "u_apb_regs.status_error"]
-reason = "the report's error flag, held with the done request and taken on the APB side only when the synchronized request rises"
+reason = "the report's error flag, written only at the clk edge that raises the done request and then held, through rst_n too, until the next request is raised, which waits for the acknowledge to fall again, and taken on the APB side only in the pclk cycle in which the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snap_data"]
-reason = "the configuration holding register, which changes only while no snapshot request is high and is sampled by the core once the synchronized acknowledge rises"
+reason = "the configuration holding register, written from the live registers only in the pclk cycle in which the synchronized snapshot request is high and the acknowledge still low (and by presetn), and sampled by the core only after that acknowledge has crossed, within four clk cycles of the copy and so before the next pclk edge"
+
+# hand-off views of this database, committed by make views_commit, against those of make views
+[[rebuilt]]
+committed = "views/nyala_pmi.lef"
+built = "build/views/nyala_pmi.lef"
+
+[[rebuilt]]
+committed = "views/nyala_pmi_ss.lib"
+built = "build/views/nyala_pmi_ss.lib"
+
+[[rebuilt]]
+committed = "views/nyala_pmi_ff.lib"
+built = "build/views/nyala_pmi_ff.lib"
