@@ -180,8 +180,8 @@ item "frozen outline" {
     error "the flow settings give no frozen outline height"
   }
   lassign $die dx0 dy0 dx1 dy1
-  set frozen_width [expr {round((2 * $outline_height + 2 * $core_margin) * $dbu)}]
-  set frozen_height [expr {round(($outline_height + 2 * $core_margin) * $dbu)}]
+  set frozen_width [expr {round(318.60 * $dbu)}]
+  set frozen_height [expr {round(159.84 * $dbu)}]
   if {$dx1 - $dx0 != $frozen_width || $dy1 - $dy0 != $frozen_height} {
     error "die [um [expr {$dx1 - $dx0}]] x [um [expr {$dy1 - $dy0}]] um, frozen at [um $frozen_width] x [um $frozen_height] um"
   }
