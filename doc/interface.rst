@@ -43,9 +43,10 @@ directly so that a transfer is seen in the cycle in which it happens.
 Before scan insertion ``scan_out`` is tied low and ``scan_in`` is unread.
 
 Both streams follow AXI4-Stream. ``ce_tready`` is low outside the load
-phase, and in the load phase it stays high while beats are accepted, one a
-cycle. ``rpt_tvalid`` stays high with its data stable until the word is
-taken.
+phase. In the load phase it stays high, whether or not ``ce_tvalid`` is
+high, through the cycle in which the ``ce_tlast`` beat is accepted, and it is
+low in the cycle after that beat. ``rpt_tvalid`` stays high with its data
+stable until the word is taken.
 
 Reports
 -------
@@ -86,7 +87,7 @@ both signed, in units of 2^-8 bit summed over the subbands. Bits 63:48 are
 Word ``3 + s``, subband ``s``: bits 31:0 hold the i2 fields of layer 1 and
 bits 63:32 those of layer 2 (0 for rank 1). Coefficient ``c`` has its phase
 ``f`` in bits ``4c+2:4c`` of the layer's field and its flag ``k2`` in bit
-``4c+3``.
+``4c+3``. The fields of coefficients ``c >= 2L`` are 0.
 
 Registers
 ---------
@@ -116,7 +117,10 @@ offset  name              access  reset       fields
   below 2 or above 4.
 
 Every other write lands in the live register at once, whatever the core is
-doing. ``apb_irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, from a flop.
+doing. ``REPORT_COUNT``, ``STATUS`` and ``IRQ_STATUS`` show a report within
+four ``pclk`` cycles after its last word is taken, that is, at or before the
+fourth ``pclk`` edge after the ``clk`` edge that takes the word. ``apb_irq``
+is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, one ``pclk`` cycle later.
 
 Resets
 ------
@@ -154,26 +158,39 @@ before scan insertion and afterwards shows the last flop of each chain.
 Meeting requests
 ----------------
 
-==============================================  ================================================================
-case                                            outcome
-==============================================  ================================================================
-write of ``CONFIG``, ``NOISE`` or ``CTRL``      the report uses the values copied at its snapshot; a write
-during a report                                 lands at once and applies from the next report
-write while the core waits for estimates        the snapshot is taken when ``ce_tvalid`` rises, so the
-                                                written values apply to that report
-``ENABLE`` cleared during a report              the report finishes and is sent; no further load starts
-done event and a write of 1 to ``IRQ_STATUS``   the event wins: the bit stays set
-``DONE`` in the same ``pclk`` cycle
-read of ``REPORT_COUNT`` in the cycle of a      either the old or the new count is returned
-done event
-``rst_n`` during a report                       the report is lost with no done event; words already sent stay
-                                                sent, and the encoder is reset with the stream
-``rst_n`` within three ``clk`` cycles after      the report may or may not be counted: the reset can stop the
-the last word of a report is taken              done request before it rises
-``presetn`` during a done handshake             the event is not counted
-``rst_n`` and ``presetn`` together              each domain resets as it does alone; the order in which they end
-                                                is free
-==============================================  ================================================================
++------------------------------------------------+------------------------------------------------------------------+
+| case                                           | outcome                                                          |
++================================================+==================================================================+
+| write of ``CONFIG``, ``NOISE`` or ``CTRL``     | the report uses the values copied at its snapshot; a write       |
+| during a report                                | lands at once and applies from the next report                   |
++------------------------------------------------+------------------------------------------------------------------+
+| write while the core waits for estimates       | a write that lands before ``ce_tvalid`` rises applies to the     |
+|                                                | report that ``ce_tvalid`` starts; one that lands between         |
+|                                                | ``ce_tvalid`` rising, or the last word of the previous report    |
+|                                                | if that is later, and the copy at most four ``pclk`` cycles      |
+|                                                | later may or may not apply to that report                        |
++------------------------------------------------+------------------------------------------------------------------+
+| ``ENABLE`` cleared during a report             | the report finishes and is sent; no further load starts          |
++------------------------------------------------+------------------------------------------------------------------+
+| done event and a write of 1 to ``IRQ_STATUS``  | the event wins: the bit stays set                                |
+| ``DONE`` in the same ``pclk`` cycle            |                                                                  |
++------------------------------------------------+------------------------------------------------------------------+
+| read of ``REPORT_COUNT`` in the cycle of a     | either the old or the new count is returned                      |
+| done event                                     |                                                                  |
++------------------------------------------------+------------------------------------------------------------------+
+| ``rst_n`` during a report                      | the report is lost with no done event; words already sent stay   |
+|                                                | sent, and the encoder is reset with the stream                   |
++------------------------------------------------+------------------------------------------------------------------+
+| ``rst_n`` within three ``clk`` cycles after    | the report may or may not be counted: the reset can stop the     |
+| the last word of a report is taken             | done request before it rises                                     |
++------------------------------------------------+------------------------------------------------------------------+
+| ``presetn`` and a done handshake               | a report whose last word is taken after ``presetn`` rises is     |
+|                                                | counted, one taken more than two ``pclk`` cycles before it       |
+|                                                | rises is not, and one in between may or may not be               |
++------------------------------------------------+------------------------------------------------------------------+
+| ``rst_n`` and ``presetn`` together             | each domain resets as it does alone; the order in which they     |
+|                                                | end is free                                                      |
++------------------------------------------------+------------------------------------------------------------------+
 
 Integration
 -----------

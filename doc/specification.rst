@@ -199,9 +199,12 @@ Every part of a reachable effective channel is at most 23,168 in magnitude,
 which keeps ``G11``, ``G12`` and ``X`` within the widths above; ``D`` is
 below ``(2^24 + 2^30)^2 < 2^60.1``, so its bit 61 is never set.
 
-``L2(x)`` for ``x >= 1`` is ``256 e + T[f]``, where ``e = bitlen(x) - 1`` and
-``f`` is the six bits below the leading one (zeros fill below bit 0). The
-table is ``T[f] = rnd(256 log2(1 + f/64))``:
+``L2(x)`` for ``x >= 1`` rounds ``x`` to seven significant bits before the
+table. With ``e = bitlen(x) - 1``, the six bits below the leading one after
+rounding are ``f = rnd(x / 2^(e-6)) - 64`` for ``e >= 6`` and
+``f = x 2^(6-e) - 64`` for smaller ``e``. When ``f`` rounds up to 64, ``e``
+is increased by one and ``f`` is 0. Then ``L2(x) = 256 e + T[f]``, with the
+table ``T[f] = rnd(256 log2(1 + f/64))``:
 
 .. code-block:: text
 
@@ -214,12 +217,16 @@ table is ``T[f] = rnd(256 log2(1 + f/64))``:
    f 48-55: 207 210 213 216 220 223 226 229
    f 56-63: 232 235 238 241 244 247 250 253
 
+``L2(x)`` is within ``256 log2(1 + 1/128) + 0.5`` (about 3.4) of
+``256 log2(x)``.
+
 ``C1`` and ``C2`` are ``log2(1 + SINR)`` of the MMSE receiver for the two
 layers after power normalization: the noise of layer ``k`` is scaled by the
 rank and by ``N_k``, which is the same as dividing the precoder by the
 square root of its total power. The score of a candidate is ``C1 + C2``.
-A rank-1 candidate is scored with ``g2 = 0`` and ``w2 = 128``; its ``C2`` is
-then within a table step of zero.
+A rank-1 candidate is scored with ``g2 = 0`` and ``w2 = 128``. Its ``C2``
+then comes only from the errors of its three ``L2`` terms and is at most 10
+in magnitude.
 
 The subband noise is ``v_s = max(1, rnd(NOISE / 2^(2 sh_s)))``, where
 ``NOISE`` is the register in projection units squared.
@@ -261,14 +268,16 @@ Each step ``(j, c)`` scores the eight levels ``k1`` = 0 to 7 of coefficient
 ``c``, with the capacity summed over all subbands. In subband ``s``, with
 ``f`` the phase of ``(s, j, c)`` and the kept ``g`` of the phase sweep,
 ``h = g_j - t(c, 0, f) + t(c, k1, f)`` is the candidate, and
-``Nf = 128 (2L - 1) + a2(k1)`` its weight sum:
+``Nf = 128 (2L - 1) + a2(k1)`` its weight sum. The layer that is not searched
+is the phase-sweep solution with all ``2L`` coefficients at full amplitude,
+so its weight is ``2 x 128 x 2L = 512 L``:
 
 ======  ===========  ===========  ===================  ===================
 ``j``   ``g1``       ``g2``       ``w1``               ``w2``
 ======  ===========  ===========  ===================  ===================
 0       ``h``        0            ``Nf``               128
-1       ``h``        ``g_2``      ``2 Nf``             ``256 L``
-2       ``g_1``      ``h``        ``256 L``            ``2 Nf``
+1       ``h``        ``g_2``      ``2 Nf``             ``512 L``
+2       ``g_1``      ``h``        ``512 L``            ``2 Nf``
 ======  ===========  ===========  ===================  ===================
 
 The sum of ``C1 + C2`` over the subbands, 24 bits signed, is formed for each
@@ -329,6 +338,11 @@ subband amplitude      ``ceil(S/2)`` pairs x ``3(2L-1)`` steps        ``72 (2L-1
 decision and report    read the i2 words, send ``3 + S`` words        about 200
 =====================  ============================================  ==============================
 
+With ``ENABLE`` set, the load opens (``ce_tready`` rises) at most 25 ``clk``
+cycles after ``ce_tvalid`` rises or after the last word of the previous
+report is taken, whichever is later. The words of a report follow one
+another with ``rpt_tvalid`` low for at most one cycle between two words.
+
 For the sustained workload (S = 5, L = 4) this is about 20 + 160 + 40,960
 + 300 + 640 + 3 x 1,512 + 200 = 46,816 cycles, against the limit of 48,000
 cycles per report. For S = 19 and L = 4 it is about 174,300 cycles, inside
@@ -369,9 +383,11 @@ From its start to its done the co-phasing unit takes
 between the phase and wideband amplitude sweeps, 24 between the wideband
 and subband amplitude sweeps, and 4 to write the last i2 word. The other
 phases take ``32 S + 3`` (load), ``8192 S + 16`` (wideband pass), 261
-(select) and ``32 L S + 16`` (second pass) cycles. The first report word is valid
-exactly 12 cycles more than the wideband pass, select, second pass and
-co-phasing take together after the last estimate beat is accepted.
+(select) and ``32 L S + 16`` (second pass) cycles. The first report word
+follows the last estimate beat by the cycles of the wideband pass, select,
+second pass and co-phasing together plus exactly 12, counted in ``clk``
+edges from the edge that accepts the last beat to the first edge at which
+``rpt_tvalid`` is sampled high.
 
 Units
 -----
@@ -471,26 +487,32 @@ APB writes always land in the live registers. Between reports the core
 raises a snapshot request, the APB side copies the live ``CTRL``, ``CONFIG``
 and ``NOISE`` into a holding register and acknowledges, and the core
 samples the holding register once the acknowledge has crossed. The holding
-register changes only while no request is high, so the core reads a stable
-value.
+register is written only in the ``pclk`` cycle in which the synchronized
+request is high and the acknowledge still low, so it is stable when the core
+samples it.
 
 The core starts a report only when the synchronized ``ENABLE`` is set and
 ``ce_tvalid`` is high. It then takes a snapshot, and opens the load with
 ``ce_tready`` only if the snapshot's ``ENABLE`` is set; otherwise it returns
 to idle. A configuration written while the core waits for estimates is
-therefore the one used for them. Clearing ``ENABLE`` takes effect at the
+the one used for them if it lands before ``ce_tvalid`` rises (Interface,
+Meeting requests). Clearing ``ENABLE`` takes effect at the
 next report boundary; a report under way finishes.
 
 At the end of each report the core raises the done request, with the
 report's error flag held beside it. A report that ends while the previous
 done handshake is still in progress waits for it before raising its own
 request and taking the next snapshot; the report sequence number advances
-when the request is raised. The APB side acknowledges every
-request, and counts a request only when it rises while the APB side is out
-of reset. A request that is already high when ``presetn`` ends is
-acknowledged and not counted, and a request that falls because of
-``rst_n`` is never counted, so a reset of either side alone never raises a
-done event.
+when the request is raised. Once raised, the request and its flag stay until
+the acknowledge has crossed, whatever ``rst_n`` does. ``rst_n`` stops only a
+request that has not yet been raised, and resets the sequence number.
+
+The APB side acknowledges every request, and counts it when the synchronized
+request rises while the APB domain is out of reset. It sees the request two
+to three ``pclk`` cycles late. A report whose last word is taken after
+``presetn`` rises is therefore counted, one whose last word is taken more
+than two ``pclk`` cycles before ``presetn`` rises is not, and one in between
+may or may not be. A reset of either side alone never raises a done event.
 
 Resets
 ~~~~~~
@@ -507,7 +529,9 @@ reset          effect alone                                                     
                register. ``ce_tready`` and ``rpt_tvalid`` are low from the second
                ``clk`` edge of the reset until the core leaves reset. A report in
                flight is lost; the next report starts with a new snapshot. The
-               SRAMs keep their contents. APB registers are unchanged.
+               SRAMs keep their contents, and the beats of a load accepted before
+               the reset's second ``clk`` edge are written. A later report whose
+               load ends early reads those words. APB registers are unchanged.
 ``presetn``    the APB domain: registers to their reset values, the report count       4 ``pclk`` cycles
                and interrupt status cleared, ``apb_pready`` and ``apb_irq`` low. A
                report under way finishes with the configuration it sampled; the next
@@ -516,14 +540,17 @@ reset          effect alone                                                     
 
 The minimum length covers the two synchronizer stages, the clock gate's
 latch and one clock edge. A reset ends when its synchronizer releases the
-domain, two to three cycles after the pin rises. A done request raised
-before ``presetn`` has ended is acknowledged and not counted. After
-``rst_n`` alone during a snapshot, the next snapshot may return the copy
-made for the interrupted request, taken at most three ``clk`` cycles before
-the new request. The holding register is cleared by ``presetn`` like every
-APB register; the core samples it within four ``clk`` cycles of the
-acknowledge, less than one ``pclk`` period. ``rst_n`` is also the ARESETn of both streams: the
-estimator and the UCI encoder reset their ends of the streams with it.
+domain, two to three cycles after the pin rises. After ``rst_n`` alone
+during a snapshot, the next snapshot may return the copy made for the
+interrupted request, taken at most three ``clk`` cycles before the new
+request. The holding register is cleared by ``presetn`` like every APB
+register; the core samples it within four ``clk`` cycles of the
+acknowledge, less than one ``pclk`` period. A snapshot handshake that
+overlaps ``presetn`` gives its report either the copy taken before the
+reset or the reset values, which start no load. The ``presetn`` row of the
+table covers only a snapshot requested after the reset. ``rst_n`` is also
+the ARESETn of both streams: the estimator and the UCI encoder reset their
+ends of the streams with it.
 
 Stream errors
 ~~~~~~~~~~~~~
