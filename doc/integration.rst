@@ -156,6 +156,18 @@ reset        minimum length      input delay in the constraints
 ``presetn``  4 ``pclk`` cycles   500 ps against ``pclk``
 ===========  ==================  ==============================
 
+No reset clears the done request (``u_sequencer.done_req``) or its error
+flag (``u_sequencer.done_err``), because a raised request must survive
+``rst_n`` until its acknowledge has crossed. In silicon a request that
+powers up high is acknowledged after ``presetn`` and not counted. A
+four-state simulation has no such resolution. Read from the RTL (not
+simulated), the two flops stay unknown from power-up, ``REPORT_COUNT`` and
+``IRQ_STATUS`` then read unknown after ``presetn``, and the first report
+waits at its end for a handshake that never becomes free. A four-state
+simulation of the top must therefore deposit 0 on both flops at time zero.
+The block's own four-state reset check judges only the control outputs
+after reset and runs no report, so it does not show this.
+
 Port budgets
 ------------
 
