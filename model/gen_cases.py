@@ -287,6 +287,36 @@ FINE_PATHS = [(27.0, 3.0, (1.0, 0.8), 0.0), (9.6, 6.2, (0.6, 0.3), 0.0)]
 HIGH_ANGLES = (5, 15, 25, 35)
 
 
+# Antenna 3 turned by 15 and 171 degrees gives the in-phase part of the second layer's effective
+# channel, rounded to 12 bits and folded by its sign, bits 4, 5, 8 and 9 set and not both 3 and 10
+# in many rank-2 candidates. Those four bits meet in one carry of the square sum of G22.
+LAYER2_ANGLES = (15, 171)
+
+
+# At 0 dB the noise terms of both rank-2 layers are as large as their Gram terms, so the
+# weight of the layer not searched in the wideband amplitude sweep moves its levels.
+def case_low_snr(rng):
+    beats = []
+    noise = None
+    for _ in range(2):
+        h, level = synthesize(rng, 2, random_paths(rng, rng.randint(2, 4)), 0)
+        noise = level if noise is None else noise
+        beats += beats_of(h)
+    return 2, 4, noise, 2, beats
+
+
+# A subband noise of 511 puts the rank-1 noise term and its A2 at 511, and the rank-2 ones
+# at multiples of it, just under a power of two, so their mantissas round up into the exponent.
+LOG_ROUND_NOISE = 511
+
+
+def case_log_round(rng):
+    h, _ = synthesize(rng, 2, random_paths(rng, 3), 30)
+    beats = beats_of(h)
+    shifts = pm.run_stream([(w, bool(t)) for w, t in beats], [(2, 4, 0)])[0]["shifts"]
+    return 2, 4, LOG_ROUND_NOISE << (2 * max(shifts)), 1, beats
+
+
 CASES_LIST = [
     ("sustained", 101, case_sustained),
     ("s19", 102, case_s19),
@@ -307,6 +337,9 @@ CASES_LIST = [
     ("noise_full", 116, shift_ladder(paths_channel(LADDER_PATHS[:2]), (0, 9), 3, 0xFFFFFFFF)),
     ("noise_zero", 117, shift_ladder(coherent_only, (6,), 4, 0, peak=0.97)),
     ("noise_high", 118, shift_ladder(coherent_turned(HIGH_ANGLES), (6, 6, 6, 6), 4, 0x80000000, peak=0.97)),
+    ("layer2_wide", 121, shift_ladder(coherent_turned(LAYER2_ANGLES), (6, 6), 4, 0x100000, peak=0.97)),
+    ("low_snr", 119, case_low_snr),
+    ("log_round", 120, case_log_round),
 ]
 
 
@@ -335,6 +368,7 @@ class ScorerInputs:
         self.widest = 0
         self.widest_second = 0
         self.widest_cross = 0
+        self.second_bits = 0
 
     def __call__(self, g1, g2, v, w1, w2):
         for w in (w1, w2):
@@ -345,6 +379,8 @@ class ScorerInputs:
         self.widest_second = max(self.widest_second, sum(x * x + y * y for x, y in b))
         self.widest = max(self.widest, self.widest_second, sum(x * x + y * y for x, y in a))
         self.widest_cross = max(self.widest_cross, abs(sum(p[0] * q[0] + p[1] * q[1] for p, q in zip(a, b))))
+        folded = b[3][0] if b[3][0] >= 0 else -b[3][0] - 1
+        self.second_bits += folded & 0x330 == 0x330 and folded & 0x408 != 0x408
         return self.scorer(g1, g2, v, w1, w2)
 
     def __enter__(self):
@@ -354,6 +390,84 @@ class ScorerInputs:
 
     def __exit__(self, *error):
         pm.scorer = self.scorer
+
+
+class FixedLayerWeight:
+    """the wideband amplitude sweep with the layer not searched weighted 256 L instead of 512 L"""
+
+    def __call__(self, g1, g2, v, w1, w2):
+        # the step being scored is read from the sweep's own frame
+        caller = sys._getframe(1)
+        if caller.f_code.co_name == "wideband_amplitude_sweep":
+            j = caller.f_locals["j"]
+            beams_l = caller.f_locals["beams_l"]
+            if j == 1:
+                w2 = 256 * beams_l
+            elif j == 2:
+                w1 = 256 * beams_l
+        return self.scorer(g1, g2, v, w1, w2)
+
+    def __enter__(self):
+        self.scorer = pm.scorer
+        pm.scorer = self
+        return self
+
+    def __exit__(self, *error):
+        pm.scorer = self.scorer
+
+
+# the model's scorer takes its logarithms in this order, D twice
+LOG_CALLS = ("d", "n1", "a2", "d", "n2", "a1")
+LOG_TERMS = ("d", "a1", "a2", "n1", "n2")
+
+
+class LogVariant:
+    """L2 truncated to the six bits below the leading one, or rounded with the carry into the
+    exponent lost at one scorer term; also counts the carries of each term"""
+
+    def __init__(self, term=None, truncate=False):
+        self.term = term
+        self.truncate = truncate
+        self.carries = dict.fromkeys(LOG_TERMS, 0)
+
+    def scorer(self, *inputs):
+        self.calls = 0
+        return self.model_scorer(*inputs)
+
+    def l2(self, x):
+        term = LOG_CALLS[self.calls]
+        assert sys._getframe(1).f_locals[term] == x, "scorer takes its logarithms in another order"
+        self.calls += 1
+        e = pm.bitlen(x) - 1
+        if self.truncate:
+            f = (x >> (e - 6)) & 63 if e >= 6 else (x << (6 - e)) & 63
+            return 256 * e + pm.T[f]
+        if e >= 6 and pm.rnd(x, e - 6) == 128:
+            self.carries[term] += self.calls != 4
+            if term == self.term:
+                return 256 * e + pm.T[0]
+        return self.model_l2(x)
+
+    def __enter__(self):
+        self.model_scorer = pm.scorer
+        self.model_l2 = pm.l2
+        pm.scorer = self.scorer
+        pm.l2 = self.l2
+        return self
+
+    def __exit__(self, *error):
+        pm.scorer = self.model_scorer
+        pm.l2 = self.model_l2
+
+
+def words_changed(reports, beats, variant):
+    """report words that differ when the stream is computed again under variant"""
+    configs = [(r["S"], r["L"], r["NOISE"]) for r in reports]
+    with variant:
+        again = pm.run_stream(beats, configs)
+    changed = [(r["sequence"], k) for r, other in zip(reports, again)
+               for k, (a, b) in enumerate(zip(r["words"], other["words"])) if a != b]
+    return changed, again
 
 
 def expect(name, reports, beats, inputs):
@@ -413,6 +527,29 @@ def expect(name, reports, beats, inputs):
         assert first["noise_v"] == [1] and inputs.widest >= 3 << 20
     if name == "noise_high":
         assert first["shifts"] == [6] * 4 and inputs.widest_second >= 3 << 20
+    if name == "layer2_wide":
+        notes.append("second layer, antenna 3 in-phase part with bits 4, 5, 8 and 9 and not both 3 and 10 "
+                     "in %d candidates" % inputs.second_bits)
+        assert first["shifts"] == [6, 6] and inputs.second_bits >= 20
+    if name == "low_snr":
+        changed, again = words_changed(reports, beats, FixedLayerWeight())
+        moved = sum(1 for r, other in zip(reports, again) for j in (1, 2) for c in r["levels"][j]
+                    if r["levels"][j][c] != other["levels"][j][c])
+        notes.append("with the layer not searched weighted 256 L: %d rank-2 levels move, words %s change"
+                     % (moved, changed))
+        assert all(r["decision"]["rank"] == 2 for r in reports)
+        assert all((r["sequence"], 1) in changed for r in reports)
+    if name == "log_round":
+        changed, _ = words_changed(reports, beats, LogVariant(truncate=True))
+        notes.append("subband noise %s; L2 truncated: words %s change" % (first["noise_v"], changed))
+        assert changed
+        with LogVariant() as counter:
+            pm.run_stream(beats, [(first["S"], first["L"], first["NOISE"])])
+        for term in LOG_TERMS:
+            changed, _ = words_changed(reports, beats, LogVariant(term))
+            notes.append("%d carries of L2(%s); without them words %s change"
+                         % (counter.carries[term], term, changed))
+            assert changed
     return notes
 
 

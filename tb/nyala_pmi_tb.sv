@@ -3,7 +3,7 @@ module nyala_pmi_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 10;
   localparam int BEATS = 1024;
   localparam int WORDS = 128;
   localparam int REPORTS = 16;
@@ -22,6 +22,11 @@ module nyala_pmi_tb;
   localparam int PORTS_CLOSED_EDGE = 2;
   localparam int RESET_VALUES_EDGE = 3;
   localparam int RELEASE_EDGES = 2;
+
+  // rst_n against the done handshake: first clk edge sampling it low, from the edge
+  // that takes the last word of a report
+  localparam int DONE_FIRST_K = -3;
+  localparam int DONE_LAST_K = 16;
 
   // pins
   logic         clk;
@@ -103,6 +108,7 @@ module nyala_pmi_tb;
   real pclk_half;
   real pclk_start;
   int unsigned rng;
+  int done_rounds;
 
   // results
   int errors;
@@ -869,12 +875,15 @@ module nyala_pmi_tb;
   endtask
 
   task automatic test_cases();
-    run_cases("cases", '{"s1_l2", "s3_l3", "s2_l4", "twopath", "normalize", "saturate", "coherent", "negative_q"});
+    run_cases("cases", '{"s1_l2", "s3_l3", "s2_l4", "twopath", "normalize", "saturate", "coherent", "negative_q",
+                         "low_snr"});
   endtask
 
-  // noise from zero to all ones, each subband at its own shift
+  // noise from zero to all ones, each subband at its own shift, then L2 arguments that round
+  // into the exponent and a wide in-phase part of the second layer
   task automatic test_noise();
-    run_cases("noise", '{"noise_ladder", "noise_fine", "noise_full", "noise_zero", "noise_high"});
+    run_cases("noise", '{"noise_ladder", "noise_fine", "noise_full", "noise_zero", "noise_high", "log_round",
+                         "layer2_wide"});
   endtask
 
   task automatic test_tlast();
@@ -1355,6 +1364,75 @@ module nyala_pmi_tb;
     check("reset legal writes", refused == 0, $sformatf("%0d refused", refused));
   endtask
 
+  // One report with its last word held until a pclk edge and then for stall more clk cycles,
+  // and rst_n first sampled low at clk edge k from the edge that takes that word. IRQ_ENABLE
+  // is ERROR only, so apb_irq must follow the report's flag.
+  task automatic done_trial(input int slot, input int rep, input int k, input int stall, output bit taken,
+                            output bit counted, inout int flag_errors, inout int refused);
+    logic [31:0] count_before;
+    logic [31:0] status_before;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] irq;
+    bit flag;
+    int start;
+    int sent;
+    flag = expected_word(slot, rep, 0) >> 34;
+    program_case(slot, refused);
+    write_ok(IRQ_STATUS, 32'h3, refused);
+    read_reg(REPORT_COUNT, count_before);
+    read_reg(STATUS, status_before);
+
+    // every word but the last
+    rpt_budget = 2 + subbands[slot];
+    push_report(slot, rep);
+    feed_hold = 1'b0;
+    start = cyc;
+    while (!(rpt_budget == 0 && e_rpt_valid === 1'b1)) begin
+      @(posedge clk);
+      if (cyc - start > 30000) begin
+        fault($sformatf("timeout: last word of %s/%0d not offered", case_name[slot], rep));
+        finish_run();
+      end
+    end
+    feed_hold = 1'b1;
+    sent = tlast_total;
+
+    // the word is taken at edge stall + 4 after the reference edge
+    @(posedge pclk);
+    @(posedge clk);
+    fork
+      begin
+        repeat (3 + stall) @(posedge clk);
+        rpt_budget = -1;
+      end
+      begin
+        repeat (3 + stall + k) @(posedge clk);
+        rst_cmd = 1'b1;
+        repeat (4) @(posedge clk);
+        rst_cmd = 1'b0;
+      end
+    join
+    wait_clk(8);
+    settle();
+
+    taken = tlast_total != sent;
+    read_reg(REPORT_COUNT, data);
+    read_reg(STATUS, status);
+    read_reg(IRQ_STATUS, irq);
+    counted = data == count_before + 32'd1;
+    if (data != count_before + 32'(taken)) begin
+      fault($sformatf("REPORT_COUNT %0d after %0d, last word taken %b, rst_n at k = %0d, stall %0d", data,
+                      count_before, taken, k, stall));
+    end
+    if (counted ? status != 32'(flag) || irq != {30'd0, flag, 1'b1} || apb_irq !== flag
+                : status != status_before || irq != 32'h0 || apb_irq !== 1'b0) begin
+      flag_errors++;
+      $display("FAIL %s/%0d flag %b, count %0d after %0d: STATUS %h, IRQ_STATUS %h, apb_irq %b, rst_n at k = %0d at cycle %0d",
+               case_name[slot], rep, flag, data, count_before, status, irq, apb_irq, k, cyc);
+    end
+  endtask
+
   // resets of minimum length in each cycle of the snapshot and done handshakes
   task automatic test_cdc();
     logic [31:0] data;
@@ -1364,16 +1442,22 @@ module nyala_pmi_tb;
     int kind;
     int offset;
     int hung;
-    int counted;
     int miscounted;
-    int missed;
     int released;
     int snapshot_cycles;
     int trials;
+    int flag_errors;
+    int lost_taken;
+    int counted_untaken;
+    int tries [DONE_LAST_K - DONE_FIRST_K + 1];
+    int taken_tries [DONE_LAST_K - DONE_FIRST_K + 1];
+    int lost [DONE_LAST_K - DONE_FIRST_K + 1];
+    real run_pclk_half;
     refused = 0;
     total = 0;
     hung = 0;
     load_case(0, "reset");
+    load_case(1, "tlast_late");
     power_up(4, 4);
     write_ok(IRQ_ENABLE, 32'h1, refused);
     program_case(0, refused);
@@ -1444,48 +1528,86 @@ module nyala_pmi_tb;
     settle();
     check_count("snapshot trials: no done event", 0);
 
-    // done: a reset offset cycles after the last word
+    // rst_n at each edge k around the last word of a report. The first round runs pclk at
+    // exactly 5 ns, so that five stalls put the word at each phase of pclk; later rounds (+rounds)
+    // draw a period of 4.95 to 5.05 ns. Every report with its last word taken must be counted,
+    // with its flag, and every other report must not.
+    flag_errors = 0;
+    lost_taken = 0;
+    counted_untaken = 0;
+    foreach (tries[i]) begin
+      tries[i] = 0;
+      taken_tries[i] = 0;
+      lost[i] = 0;
+    end
+    write_ok(IRQ_ENABLE, 32'h2, refused);
+    run_pclk_half = pclk_half;
+    trials = 0;
+    for (int round = 0; round < done_rounds; round++) begin
+      pclk_half = round == 0 ? 2.5 : real'(rnd_range(4950, 5050)) / 2000.0;
+      for (int k = DONE_FIRST_K; k <= DONE_LAST_K; k++) begin
+        int stalls;
+        stalls = k >= 1 && k <= 5 ? 5 : 1;
+        for (int i = 0; i < stalls; i++) begin
+          int slot;
+          int stall;
+          bit taken;
+          bit counted_now;
+          slot = k >= 6 || trials % 2 == 1 ? 1 : 0;
+          stall = stalls == 5 ? i : round == 0 ? (k + 5) % 5 : rnd_range(0, 4);
+          done_trial(slot, slot == 1 ? 1 : trials % rep_count[0], k, stall, taken, counted_now, flag_errors,
+                     refused);
+          trials++;
+          total += int'(taken);
+          tries[k - DONE_FIRST_K]++;
+          taken_tries[k - DONE_FIRST_K] += int'(taken);
+          lost[k - DONE_FIRST_K] += int'(!counted_now);
+          lost_taken += int'(taken && !counted_now);
+          counted_untaken += int'(!taken && counted_now);
+        end
+      end
+    end
+    pclk_half = run_pclk_half;
+    for (int k = DONE_FIRST_K; k <= DONE_LAST_K; k++)
+      $display("rst_n at k = %0d: %0d of %0d not counted, last word taken in %0d", k, lost[k - DONE_FIRST_K],
+               tries[k - DONE_FIRST_K], taken_tries[k - DONE_FIRST_K]);
+    check("rst_n after the last word: every report taken counted", lost_taken == 0,
+          $sformatf("%0d trials at k = %0d to %0d, %0d taken and not counted", trials, DONE_FIRST_K, DONE_LAST_K,
+                    lost_taken));
+    check("rst_n before the last word is taken: no done event", counted_untaken == 0,
+          $sformatf("%0d counted without the last word", counted_untaken));
+    check("rst_n after the last word: STATUS, IRQ_STATUS and apb_irq", flag_errors == 0,
+          $sformatf("%0d trials with the error flag, status or interrupt off the count", flag_errors));
+
+    // presetn and both resets every 4 cycles after the last word; the count restarts at 0
     miscounted = 0;
-    missed = 0;
-    counted = 0;
-    // rst_n at each of the first 40 cycles after the last word, presetn and both every 4 cycles
-    for (int trial = 0; trial < 60; trial++) begin
-      kind = trial < 40 ? 0 : trial < 50 ? 1 : 2;
-      offset = trial < 40 ? trial : trial < 50 ? 4 * (trial - 40) : 4 * (trial - 50) + 2;
+    program_case(0, refused);
+    write_ok(IRQ_ENABLE, 32'h1, refused);
+    for (int trial = 0; trial < 20; trial++) begin
+      kind = trial < 10 ? 1 : 2;
+      offset = trial < 10 ? 4 * trial : 4 * (trial - 10) + 2;
       push_report(0, trial % rep_count[0]);
       feed_hold = 1'b0;
       total++;
       wait_reports(total, 30000);
       feed_hold = 1'b1;
       wait_clk(offset);
-      counted++;
-      if (kind == 0)
-        core_reset(4);
-      else if (kind == 1)
+      if (kind == 1)
         apb_reset(4);
       else
         both_reset(4, 4, rnd_range(0, 5));
-      if (kind != 0) begin
-        counted = 0;
-        program_case(0, refused);
-        write_ok(IRQ_ENABLE, 32'h1, refused);
-        write_ok(CTRL, 32'h1, refused);
-      end
+      program_case(0, refused);
+      write_ok(IRQ_ENABLE, 32'h1, refused);
+      write_ok(CTRL, 32'h1, refused);
       settle();
       read_reg(REPORT_COUNT, data);
-      if (kind == 0 && data == 32'(counted - 1)) begin
-        missed++;
-        counted--;
-        $display("note: rst_n %0d cycles after the last word, the done event was not counted", offset);
-      end else if (data != 32'(counted)) begin
+      if (data != 32'd0) begin
         miscounted++;
-        $display("FAIL REPORT_COUNT %0d, expected %0d, after reset kind %0d at offset %0d", data, counted,
-                 kind, offset);
-        counted = int'(data);
+        $display("FAIL REPORT_COUNT %0d, expected 0, after reset kind %0d at offset %0d", data, kind, offset);
       end
     end
-    check("resets in each cycle of the done handshake", miscounted == 0,
-          $sformatf("60 trials, %0d miscounted, %0d events lost to rst_n", miscounted, missed));
+    check("presetn and both resets in each cycle of the done handshake", miscounted == 0,
+          $sformatf("20 trials, %0d miscounted", miscounted));
 
     // afterwards a full report still matches
     push_report(0, 5);
@@ -1581,6 +1703,8 @@ module nyala_pmi_tb;
       period_ns = 1.0;
     if (!$value$plusargs("casedir=%s", case_dir))
       case_dir = "tests/cases";
+    if (!$value$plusargs("rounds=%d", done_rounds))
+      done_rounds = 1;
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     void'(rnd());
     clk_half = period_ns / 2.0;
@@ -1595,7 +1719,7 @@ module nyala_pmi_tb;
     fork
       run_clk();
       run_pclk();
-      watchdog(period_ns * 1000000.0);
+      watchdog(period_ns * 1000000.0 * done_rounds);
     join_none
 
     case (test_name)
