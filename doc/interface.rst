@@ -181,8 +181,8 @@ Meeting requests
 | ``rst_n`` during a report                      | the report is lost with no done event; words already sent stay   |
 |                                                | sent, and the encoder is reset with the stream                   |
 +------------------------------------------------+------------------------------------------------------------------+
-| ``rst_n`` within three ``clk`` cycles after    | the report may or may not be counted: the reset can stop the     |
-| the last word of a report is taken             | done request before it rises                                     |
+| ``rst_n`` after the last word of a report is   | the report is counted, with its error flag: a raised done        |
+| taken                                          | request and its flag are held until the acknowledge has crossed  |
 +------------------------------------------------+------------------------------------------------------------------+
 | ``presetn`` and a done handshake               | a report whose last word is taken after ``presetn`` rises is     |
 |                                                | counted, one taken more than two ``pclk`` cycles before it       |

@@ -33,7 +33,11 @@ run                    what it checks
 ``test=apb``           every register, ``apb_pslverr``, writes at random times
 ``test=reset``         each reset alone in every phase and at every beat and word, both
                        together, a report checked after each
-``test=cdc``           each reset in each cycle of the snapshot and done handshakes
+``test=cdc``           each reset in each cycle of the snapshot handshake; ``rst_n`` first
+                       sampled low at each ``clk`` edge from 3 before to 16 after the one
+                       that takes a report's last word, at five phases against ``pclk``,
+                       with reports that carry the error flag; ``presetn`` and both resets
+                       across the done handshake
 =====================  ===================================================================
 
 The sustained workload takes 46,695 cycles a report (limit 48,000). The
@@ -78,6 +82,13 @@ case              S   L  ``NOISE``      reports  aim
                                                  2^21.9
 ``noise_high``    4   4  2,147,483,648  1        coherent channel in strong noise, ``G22`` to
                                                  2^21.9
+``low_snr``       2   4  565,326        2        rank 2 at 0 dB, where the weight of the layer
+                                                 not searched moves wideband levels
+``log_round``     2   4  523,264        1        subband noise 511, L2 arguments that round up
+                                                 into the exponent at D, A1, A2 and both noise
+                                                 terms
+``layer2_wide``   2   4  1,048,576      1        antenna 3 of the second layer turned by 15 and
+                                                 171 degrees, its in-phase part wide
 ================  ==  =  =============  =======  =================================================
 
 The cases other than the noise cases give a subband noise ``v_s`` of 1 to
@@ -158,6 +169,26 @@ margin is small. In the run at commit 0e7f1b2 the bench caught 28 of 30
 first four survivors of the table. Coverage in that run is 99.8% of lines
 and 99.5% of branches, and the saturation of the scorer's noise term is
 reached.
+
+The cases aimed at the repairs of the done handshake, the wideband weight
+and L2 fail on the RTL before each repair and pass after it: ``test=cdc``
+on the sequencer that cleared the request with ``rst_n`` (counts lost at
+``k`` = 1 to 4, the error flag lost up to ``k`` = 14), ``low_snr`` with the
+layer not searched weighted 256 L, and ``log_round`` with a truncating L2
+or without the exponent carry at any one of its five places. With
+``+rounds=50`` on seeds 101 to 104 (``pclk`` from 4.95 to 5.05 ns), the
+count was lost at every ``k`` of 0 or less (200 of 200, where the
+encoder, reset with the stream, does not take the word) and at no ``k``
+of 1 or more (1,000 tries at each ``k`` from 1 to 5, 200 from 6 to 16).
+
+After the L2 change ``noise_high`` no longer reached the ``G22`` carry of
+the first survivor above, and a sign-off run left it standing;
+``layer2_wide`` reaches it in 38 candidates (``cap2`` 0x8a6 against 0x13ca
+under the mutant) and ``test=noise`` catches it. The run of lock, design,
+bench, coverage and mutants on the testbench of commit 00bdda2 caught 28
+of 30 (two proved equivalent, two set aside by rule) and 18 of 20, leaving
+the first four survivors of the table, with 99.8% of lines and 99.5% of
+branches covered.
 
 Not tested at the ports: a done event in the same ``pclk`` cycle as a
 write of 1 to ``IRQ_STATUS.DONE``, and a read of ``REPORT_COUNT`` in the
