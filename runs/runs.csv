@@ -54,3 +54,5 @@ signoff_r7,8a67f48,whole sign-off run of 10_final of run r7 (SIGNOFF PASS; 29 pa
 signoff_r7_eco,8a67f48,whole sign-off run of 11_leakage_eco of run r7 (SIGNOFF PASS; 29 passed),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
 release_r7,8a67f48,release run of 10_final of run r7 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0088,0.000,+0.0021 FF,0,0 router; 0 judged DRC,14609.1
 release_r7_eco,8a67f48,release run of 11_leakage_eco of run r7 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
+outline_netlist,ed5bdf9 (netlist of a0d5f4c grown by 612.4 um2; outline left to the netlist),"6_detail_place, untimed as in CI; floorplan check FAIL on the frozen outline (die 325.08 x 163.08 um)",,,,,,
+outline_frozen,ed5bdf9 (netlist of a0d5f4c grown by 612.4 um2; committed flow),"6_detail_place, untimed as in CI; floorplan check passes (die 318.60 x 159.84 um)",,,,,,
