@@ -142,9 +142,13 @@ views_commit: $(addprefix $(VIEW_DIR)/$(DESIGN),.lef _ss.lib _ff.lib)
 
 
 # scan shift through every chain of the final netlist
-.PHONY: scan_shift scan_shift_bad
+.PHONY: scan_shift scan_shift_bad scan_shift_eco
 scan_shift: $(PNR_DIR)/10_final.v
 	tests/scan/run.sh $< $(SCAN_CHAIN_FILE)
+
+# the same on the leakage ECO's netlist, the one handed off
+scan_shift_eco: $(PNR_DIR)/11_leakage_eco.v
+	SCAN_BUILD=build/scan_eco tests/scan/run.sh $< $(SCAN_CHAIN_FILE)
 
 # the same check on a netlist with chain 5 cut must fail, and on a mismatch
 # of the shifted bits, not for a netlist that does not build

@@ -41,6 +41,7 @@ check_bad fourstate_bad env FOURSTATE_BUILD=build/checks/fourstate_bad tests/fou
 
 check scan_shift make PNR_DIR=$pnr scan_shift
 check scan_shift_bad make PNR_DIR=$pnr scan_shift_bad
+check scan_shift_eco make PNR_DIR=$pnr scan_shift_eco
 
 check floorplan env STAGE_INPUT=$final openroad -no_init -exit tests/floorplan/check_floorplan.tcl
 check damage env STAGE_INPUT=$final DAMAGED=build/checks/damaged.odb openroad -no_init -exit tests/floorplan/damage.tcl
