@@ -24,8 +24,7 @@ with the ones just built (the abstract exactly, Liberty figures within 1%
 or 0.5 ps). The sign-off of the final database makes no such comparison,
 since none of its views is built. The layout, netlist, parasitics and
 constraints are rebuilt and never committed. The committed abstract and
-models are still those of the final database of run ``r6``, so the
-comparison fails until they are written again from a leakage ECO database.
+models are those of the leakage ECO database of run ``r8``.
 
 =============  ===============================================  ========================================================
 view           file                                             contents
