@@ -19,50 +19,55 @@ Figures from ``tests/vt/leakage_report.tcl`` at TT (``make leakage_report``),
 with the same input activity (0.1 toggles a cycle, duty 0.5, not the
 workload's) and the final database's extracted parasitics for both
 databases. Fill, tap and decap cells are not counted. The databases are
-those of run ``r6`` (flow of commit 4a2507d): the stages through the timing ECO are
-those of run ``r4`` (commit ca7b393, built from an empty build folder);
-run ``r6`` added the clock stage, which swapped 153 clock buffers and gates
-to a lower threshold voltage (123 buffers to SLVT), and the hold stage,
-which swapped four cells to RVT, and ran the final stage and the leakage
-ECO again (``runs/r6.rst``). The sign-off runs on them are ``signoff_r6``
-and ``signoff_r6_eco``.
+those of run ``r8`` (revision 1.1, ``runs/r8.rst``), whose clock stage
+swapped 140 clock buffers and gates to a lower threshold voltage and whose
+hold stage swapped 8 data-path cells to a lower one for setup and 6 to a
+higher one for hold. The sign-off runs on them are ``signoff_r8`` and
+``signoff_r8_eco``.
 
-Final database of run ``r6`` (``10_final.odb``):
+Final database of run ``r8`` (``10_final.odb``):
 
 ==============  =======  =====  ==========  =====  ============  =====
 flavour         cells    %      area um2    %      leakage uW    %
 ==============  =======  =====  ==========  =====  ============  =====
-LVT             107,808  95.3   13,839.8    94.7   114.803       64.8
-RVT             129      0.1    33.4        0.2    0.033         0.0
-SLVT            5,207    4.6    735.9       5.0    62.273        35.2
-standard cells  113,144         14,609.1           177.110
+LVT             108,831  95.2   13,962.3    94.7   116.133       65.3
+RVT             140      0.1    36.2        0.2    0.036         0.0
+SLVT            5,386    4.7    745.4       5.1    61.694        34.7
+standard cells  114,357         14,744.0           177.862
 macros          6               7,373.5            773.400
 ==============  =======  =====  ==========  =====  ============  =====
 
-After the leakage ECO (``11_leakage_eco.odb``, 39,472 cells swapped in
-four rounds, stage time 971 s at eight threads, no cell moved and no net
+After the leakage ECO (``11_leakage_eco.odb``, 39,885 cells swapped in
+four rounds, stage time 909 s at eight threads, no cell moved and no net
 routed again):
 
 ==============  =======  =====  ==========  =====  ============  =====
 flavour         cells    %      area um2    %      leakage uW    %
 ==============  =======  =====  ==========  =====  ============  =====
-LVT             68,336   60.4   8,903.2     60.9   71.728        51.8
-RVT             39,601   35.0   4,970.0     34.0   4.484         3.2
-SLVT            5,207    4.6    735.9       5.0    62.273        45.0
-standard cells  113,144         14,609.1           138.486
+LVT             68,946   60.3   8,954.0     60.7   72.346        52.2
+RVT             40,025   35.0   5,044.5     34.2   4.558         3.3
+SLVT            5,386    4.7    745.4       5.1    61.694        44.5
+standard cells  114,357         14,744.0           138.598
 macros          6               7,373.5            773.400
 ==============  =======  =====  ==========  =====  ============  =====
 
-Standard-cell leakage at TT falls by 21.8%, from 177.1 to 138.5 uW. The
-5,207 SLVT cells stay: the leakage ECO leaves clock-tree cells as they are,
+Standard-cell leakage at TT falls by 22.1%, from 177.9 to 138.6 uW. The
+5,386 SLVT cells stay: the leakage ECO leaves clock-tree cells as they are,
 and none of the others had the slack to go back to LVT. They now carry 45%
 of the standard-cell leakage. The stage's own timing, on the final
 database's parasitics with hold timed with ``scan_en`` free::
 
-    before: ss setup 8.8 hold 6.7 ps, ff setup 261.2 hold 2.1 ps
-    after:  ss setup 9.3 hold 12.3 ps, ff setup 261.3 hold 2.5 ps
+    before: ss setup 8.2 hold 5.8 ps, ff setup 268.7 hold 2.7 ps
+    after:  ss setup 8.6 hold 7.7 ps, ff setup 268.6 hold 2.9 ps
 
-No figure got worse; one swap was taken back for hold in the third round.
+No figure got worse; three swaps were taken back for hold. Its count of
+pins over their slew limit, 95 before and 94 after, is of the slew miss at
+TT and FF that sign-off reads on both databases of run ``r8``
+(``signoff/pending``).
+
+Release 1.0 (run ``r6``, flow of commit 4a2507d) had 107,808 LVT, 129 RVT
+and 5,207 SLVT cells at 177.110 uW before the leakage ECO and 138.486 uW
+after 39,472 swaps (``runs/r6.rst``, ``runs/r7.rst``).
 
 Earlier databases of the same stages, for comparison: run ``r5`` (commit
 8b1954e, hold stage without the clock stage) had 107,912 LVT, 156 RVT and
@@ -70,8 +75,8 @@ Earlier databases of the same stages, for comparison: run ``r5`` (commit
 39,445 swaps; run ``r4`` (commit ca7b393, neither stage) gave the same
 database after the leakage ECO with 39,446 swaps. The clock stage's 123
 SLVT buffers and 30 faster clock gates cost about 2 uW of standard-cell
-leakage at TT. The figures that sign-off reads on both databases are in
-the README and in the run record ``runs/signoff_r6.rst``.
+leakage at TT. The figures that sign-off reads on both databases of run
+``r8`` are in the README and in the run record ``runs/r8.rst``.
 
 The earlier run ``signoff_r3`` (commit 537cccc, without the timing ECO,
 which missed setup by 15.6 ps) gave 155.9 uW before and 117.8 uW after

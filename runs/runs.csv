@@ -56,3 +56,7 @@ release_r7,8a67f48,release run of 10_final of run r7 (signoff run --release; SIG
 release_r7_eco,8a67f48,release run of 11_leakage_eco of run r7 (signoff run --release; SIGNOFF PASS; 30 passed incl. record),+0.0093,0.000,+0.0025 FF,0,0 router; 0 judged DRC,14609.1
 outline_netlist,ed5bdf9 (netlist of a0d5f4c grown by 612.4 um2; outline left to the netlist),"6_detail_place, untimed as in CI; floorplan check FAIL on the frozen outline (die 325.08 x 163.08 um)",,,,,,
 outline_frozen,ed5bdf9 (netlist of a0d5f4c grown by 612.4 um2; committed flow),"6_detail_place, untimed as in CI; floorplan check passes (die 318.60 x 159.84 um)",,,,,,
+r8_first_final,a0d5f4c (clone brought forward to 3e4d663),"10_final of revision 1.1 before the hold stage's setup repair: clock stage left setup -0.4 ps at SS; sign-off timing read -0.4 ps (run stopped after its timing, database rebuilt)",-0.0004,,+0.0004 FF flow,0,0 router,14744.0
+r8,2eeccac (layout from a0d5f4c; restarted from the hold stage),"synthesis to 11_leakage_eco of revision 1.1: 105,886 cells; hold stage repairs setup first (8 swaps, -0.4 to +8.2 ps at SS)",+0.008 extracted,0.000,+0.003 FF,0,0 router,14744.0
+signoff_r8,2eeccac,whole sign-off run of 10_final of run r8 (SIGNOFF FAIL: electrical only; slew at TT 46 pins and FF 95 pins over 0.32 ns on two nets; 27 passed),+0.0082,0.000,+0.0027 FF,0,0 router; 0 judged DRC,14744.0
+signoff_r8_eco,6c557aa,whole sign-off run of 11_leakage_eco of run r8 (SIGNOFF FAIL: electrical only; slew at TT 46 pins and FF 94 pins; 29 passed incl. rebuilt),+0.0086,0.000,+0.0029 FF,0,0 router; 0 judged DRC,14744.0

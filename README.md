@@ -6,7 +6,7 @@ ports, 4 receive antennas, up to 19 subbands) from a 128-bit AXI4-Stream,
 searches the 256 oversampled DFT beams with four projection lanes, runs a
 greedy co-phasing search for ranks 1 and 2 scored by an MMSE capacity
 scorer, and sends the rank and PMI fields to the UCI encoder on a 64-bit
-AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, signed off at
+AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, closed at
 1.0 GHz at SS.
 
 ![routed layout](runs/routed.png)
@@ -14,194 +14,180 @@ AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, signed off at
 The L-shaped outline leaves the north-east notch to the channel estimator.
 The channel SRAMs and the projection SRAM stand on the south edge of the
 west part, the power SRAM in the south-east corner. The picture shows the
-signal layers M2 to M7 of the final database of run `r7`, with the grid's
-M7 straps among them (`make routed_image`; the same picture, byte for byte,
-as that of run `r6`).
+signal layers M2 to M7 of the final database of run `r8` (revision 1.1),
+with the grid's M7 straps among them (`make routed_image`).
 
 ## Targets and results
 
-Release 1.0 is the design and flow of commit 4a2507d, with the hand-off
-views and the clock check of commit 25d37c7 and the scan simulation's clock
-gate models of commit dc8442c. It was signed off at commits ab99b0c (final
-database) and 4a8938d (leakage ECO database), each holding the record of
-the run it was compared with. Run `r4` (commit ca7b393) built the frozen
-netlist from an empty build folder through the timing ECO
-(`runs/r4.rst`). Run `r6` added the clock stage and the hold stage after
-the ECO and restarted the flow from there, content-stamped, with the
-stages of `make signoff` (`make gds views leakage_gds leakage_report`,
-then `signoff run --record` on both configurations and
-`tests/signoff_checks.sh`; `runs/r6.rst`). `signoff run --release` then ran
-on both configurations, the commands of `make release` with their core
-counts given (`runs/signoff_r6.rst`). Later commits add the records and
-documents of these runs and a stricter bad-input scan run.
+Revision 1.1 repairs five faults of release 1.0 (commit 2f9d157). Each has
+a test or check that fails before its repair and passes after it:
 
-Run `r7` then rebuilt release 1.0 from nothing: a clean checkout of commit
-8a67f48 (release 1.0 with `make signoff` running its two sign-off runs side
-by side), an empty build folder and `make signoff` alone, which built both
-databases from the RTL, ran `signoff run --record` on both and then the own
-checks, in 4 h 16 min (`runs/r7.rst`). Every stage figure of run `r7`
-equals the records of runs `r4` and `r6`; its sign-off runs `signoff_r7`
-and `signoff_r7_eco` printed the same figures lines as `signoff_r6` and
-`signoff_r6_eco` and left `runs/signoff.csv` unchanged; the routed picture
-and the hand-off views came out equal to the committed ones byte for byte.
-`signoff run --release` on the databases of run `r7`, in the same checkout,
-gave SIGNOFF PASS on both configurations (runs `release_r7` and
-`release_r7_eco`).
+| fault in release 1.0 | repair | test or check |
+|---|---|---|
+| `rst_n` just after a report's last word could cut the done request short of a `pclk` period (count lost) and clear its error flag while the APB side was taking it | a raised done request and its flag are held through `rst_n` until the acknowledge has crossed (4e8c729) | `test=cdc`: `rst_n` first sampled low from 3 `clk` edges before to 16 after the last word, at five phases against `pclk`, with reports that carry the flag (00bdda2) |
+| the wideband amplitude sweep weighted the rank-2 layer that is not searched 256 L, not its rank times its N, 512 L | `pmi_cophase`, model and cases (d82db73) | case `low_snr` (00bdda2), and seven earlier cases |
+| L2 truncated its argument below the seventh significant bit, against the rule that all rounding is to nearest | rounding to nearest with the carry into the exponent at the five L2 places, the scorer still 14 stages deep (5689a4f, becad48) | case `log_round`, which also fails without the carry at any one place (00bdda2) |
+| the hand-off views came from the final database, not from the leakage ECO database that is handed off | every view built from `11_leakage_eco.odb`, `[[rebuilt]]` in the ECO configuration (cd6cfb4) | sign-off `rebuilt` of the ECO configuration (run `signoff_r8_eco`: LEF and both Liberty models of commit 6c557aa equal the rebuilt ones) |
+| the outline followed the netlist that the floorplan read | outline frozen in the flow settings (a0d5f4c), the floorplan check holds the die of the specification (ed5bdf9) | `runs/outline_frozen.rst`: a netlist of another size fails the check with the outline left to it and passes with the frozen one |
 
-* Both databases give **SIGNOFF PASS** with `signoff run --release` (30
-  checks each, the record comparison among them): the final database
-  (`signoff/nyala_pmi.toml`, runs `release_r6` and `release_r7`) and the
-  leakage ECO database (`signoff/nyala_pmi_eco.toml`, the database to hand
-  off, runs `release_r6_eco` and `release_r7_eco`). The runs that recorded
-  their figures gave SIGNOFF PASS as well (29 checks each): `signoff_r6`
-  and `signoff_r6_eco`, and on the databases rebuilt from a clean checkout,
-  `signoff_r7` and `signoff_r7_eco`.
-* The project's own checks (`tests/signoff_checks.sh`, after `signoff_r6`
-  and again in `make signoff` of run `r7`) pass 13 of 13, the clock check
-  among them at SS, TT and FF in both modes.
-* `signoff/pending` is empty and has been removed: no miss is open.
+The RTL changes broke the freeze, so run `r8` built revision 1.1 anew:
+synthesis, layout, the timing, clock and hold stages, the leakage ECO,
+the hand-off views from the leakage ECO database, sign-off of both
+databases and the own checks (`runs/r8.rst`). Sign-off of both databases passes every check but one: slew at TT and
+FF on the loads of two high-fanout nets of the co-phasing unit (runs
+`signoff_r8` and `signoff_r8_eco`, `SIGNOFF FAIL` with only `electrical`
+failed, 27 and 29 checks passed). The own checks pass 14 of 14.
 
-So the block is **signed off**: release 1.0 meets every target of the
-table below, with the weaknesses listed under "What is closed and what is
-open".
+Release 1.0 is commit 2f9d157 and its records: the design and flow of
+commit 4a2507d, signed off by runs `r6` and `r7` (`runs/r6.rst`,
+`runs/r7.rst`), run `r7` from a clean checkout of commit 8a67f48 with
+`make signoff` alone in 4 h 16 min. Its figures stand beside those of
+revision 1.1 below.
 
-Figures below are from run `r7` (commit 8a67f48) and its sign-off runs
-unless another run is named; run `r6` gave the same figures.
+* **Revision 1.1 is not signed off.** Its one miss, slew over 0.32 ns at
+  TT and FF (worst 0.355 ns) on two nets that one BUFx24 each drives to
+  about 100 loads, stands in `signoff/pending`, with its cause: the flow
+  repairs slew at SS alone, where these pins read 0.3197 ns. The repair
+  needs new buffers and a route, which the next run's ECO stage is to make.
+* Release 1.0 stays signed off: `SIGNOFF PASS` with `signoff run
+  --release` on both of its databases (runs `release_r6`, `release_r7` and
+  `release_r6_eco`, `release_r7_eco`), and 13 of 13 own checks.
 
-| target | specification | measured | from | state |
-|---|---|---|---|---|
-| function | bit-exact with the model | every report of the 19 generated cases bit-exact, 8 bench runs | sign-off `bench`, runs `signoff_r7`, `signoff_r7_eco` | met |
-| gate-level simulation | bench passes on both netlists from random starts | passes | sign-off `gatesim`, runs `signoff_r7`, `signoff_r7_eco` | met |
-| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal, run `signoff_r7` | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass | sign-off `coverage`, `mutants`, run `signoff_r7` | met |
-| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 104,528 cells synthesized | sign-off `size`, run `signoff_r7` | met against the plan, twice the estimate |
-| outline | die at most 50,926 um2 | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, run `signoff_r7` | met |
-| core clock, setup | 1.0 GHz at SS | met in both databases, both modes | sign-off `slack`, runs `signoff_r7`, `signoff_r7_eco` | met |
-| hold at SS, TT and FF | met | worst at FF: +2.1 ps on the final database, +2.5 ps after the leakage ECO, both modes | sign-off `slack`, runs `signoff_r7`, `signoff_r7_eco` | met |
-| electrical | no slew, capacitance or fanout miss | none | sign-off `electrical`, both runs | met |
-| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | met in both modes | sign-off `clocks`, both runs | met |
-| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 334.5 to 424.3 ps, skew 89.8 ps (functional mode); shift mode 339.4 to 424.3 ps, 84.9 ps; at TT and FF at most 329.2 ps and 73.5 ps; `pclk` at most 193.4 ps and 39.7 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
-| starting utilization | 52% over the L | 51.9% at the floorplan; floorplan check passes | `tests/floorplan` | met |
-| SLVT share | at most 28% of cells | 4.6% | `tests/vt/check_vt.tcl`, run `r7` | met |
-| RVT share after the leakage ECO | at least 35% | 35.0% (39,472 cells swapped in place), standard-cell leakage at TT 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco`, `doc/vt_leakage.rst`, run `r7` | met |
-| static IR drop | at most 3% per rail | VDD 1.22%, VSS 1.93% | sign-off `ir`, run `signoff_r7` | met |
-| power | none | 53.5 (53.2 after the leakage ECO) mW at TT on the workload (SRAM power from the locked macro figures, an estimate) | sign-off `power`, run `signoff_r7` | recorded |
-| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final netlist | own checks in `make signoff` of run `r7` | met |
-| routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | sign-off `routing`, `lvs`, both runs | met |
-| DRC | clean | no judged marker | sign-off `drc`, both runs | met |
-| RTL against netlist | registers paired and equal | 7 of 7 items pass (state encoding kept through synthesis) | sign-off `rtl`, run `signoff_r7` | met |
-| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models equal | sign-off `rebuilt`, run `signoff_r7` | met |
+| target | specification | revision 1.1, run `r8` | release 1.0, run `r7` | from | state |
+|---|---|---|---|---|---|
+| function | bit-exact with the model | every report of the 22 generated cases bit-exact, 8 bench runs | every report of the 19 cases then generated | sign-off `bench` | met |
+| gate-level simulation | bench passes on both netlists from random starts | passes | passes | sign-off `gatesim` | met |
+| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | 46,695 | sign-off goal | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.5%; 28 of 30, 18 of 20 | 99.8% and 99.5%; 28 of 30, 18 of 20 | sign-off `coverage`, `mutants` | met |
+| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 105,886 cells synthesized | 104,528 | sign-off `size` | met against the plan, twice the estimate |
+| outline | die 50,924 to 50,926 um2, frozen | 318.60 x 159.84 um (50,925 um2 bounding box) | the same | sign-off goals, floorplan check | met |
+| core clock, setup | 1.0 GHz at SS | +8.2 ps on the final database, +8.6 ps after the leakage ECO | +8.8 and +9.3 ps | sign-off `slack` | met |
+| hold at SS, TT and FF | met | worst at FF: +2.7 ps on the final database, +2.9 ps after the leakage ECO | +2.1 and +2.5 ps | sign-off `slack` | met |
+| electrical | no slew, capacitance or fanout miss | slew over 0.32 ns at TT (46 pins) and FF (95 pins, 94 after the leakage ECO), worst 0.355 ns at FF, on two nets of the co-phasing unit; none at SS | none | sign-off `electrical` | **open** (`signoff/pending`) |
+| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | 19.9 ps at SS; 54.7 ps at TT | 16.4 ps; 52.8 ps | sign-off `clocks` | met |
+| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 302.4 to 392.3 ps, skew 89.9 ps (functional mode); shift mode 302.4 to 389.5 ps, 87.1 ps; at TT and FF at most 306.9 ps and 70.7 ps; `pclk` at most 201.6 ps and 45.7 ps | `clk` at SS 334.5 to 424.3 ps, skew 89.8 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
+| starting utilization | 52% over the L | 52.3% at the floorplan, at the frozen outline; 55.2% placed; floorplan check passes | 51.9% | `tests/floorplan` | met |
+| SLVT share | at most 28% of cells | 4.7% | 4.6% | `tests/vt/check_vt.tcl` | met |
+| RVT share after the leakage ECO | at least 35% | 35.0% (39,885 cells swapped in place), standard-cell leakage at TT 177.9 to 138.6 uW | 35.0%, 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco` | met |
+| static IR drop | at most 3% per rail | VDD 0.85%, VSS 1.93% | VDD 1.22%, VSS 1.93% | sign-off `ir` | met |
+| power | none | 53.6 mW at TT on the workload (53.3 mW after the leakage ECO; SRAM power from the locked macro figures, an estimate) | 53.5 and 53.2 mW | sign-off `power` | recorded |
+| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final and of the leakage ECO netlist | the final netlist | own checks | met |
+| routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | the same | sign-off `routing`, `lvs` | met |
+| DRC | clean | no judged marker | the same | sign-off `drc` | met |
+| RTL against netlist | registers paired and equal | 7 of 7 items pass | 7 of 7 | sign-off `rtl` | met |
+| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models of the leakage ECO database equal (ECO configuration) | those of the final database equal | sign-off `rebuilt` | met |
 
 The figures line of each run is in `runs/signoff.csv` (`--record`), the
-record of run `r7` and its sign-off runs in `runs/r7.rst` (the items of
-each check as listed for run `r6` in `runs/signoff_r6.rst`), and the worst
-paths at SS and FF in `runs/signoff_r7_worst_paths.txt`.
+record of run `r8` and its sign-off runs in `runs/r8.rst`, and the worst
+paths at SS and FF in `runs/signoff_r8_worst_paths.txt`; those of release
+1.0 are in `runs/r7.rst` and `runs/signoff_r7_worst_paths.txt`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 95dd27e: no file under `rtl/` has changed since.
-From here on an RTL change needs a reason from a report, a review finding
-or a failing test. That commit cut the block from 126,115 to 103,937 cells
-on the synthesis report (`runs/synth_size.rst`), and the bench case that
-catches its two new mutant survivors followed (d5fb4ae). Its synthesis
-(ORFS, ASAP7 LVT at SS) gives these cells by unit, each with everything
-below it:
+The RTL was frozen at commit 95dd27e. Since then an RTL change needs a
+reason from a report, a review finding or a failing test, and revision 1.1
+changed the sequencer, the co-phasing unit and the scorer for the three
+failing tests above (commits 4e8c729, d82db73, 5689a4f, becad48). Its
+synthesis (ORFS, ASAP7 LVT at SS) gives these cells by unit, each with
+everything below it (`flow/synth/cell_report.py` on the netlist of run
+`r8`; the figures at the freeze, commit 95dd27e, beside them):
 
-| unit | cells | flops |
-|---|---|---|
-| `u_cophase` without the scorer | 34,051 | 3,684 |
-| `u_cophase.u_scorer` | 39,187 | 1,918 |
-| `g_lane[0..3].u_lane` (each) | 3,930 | 269 |
-| `g_lane[0..3].u_feed` (each) | 793 | 148 |
-| `u_power_acc` | 2,971 | 173 |
-| `u_beam_select` | 2,408 | 322 |
-| `u_decision` | 1,449 | 172 |
-| `u_proj_store` | 1,426 | 175 |
-| `u_ce_ingest` | 940 | 428 |
-| `u_coeff_gen` | 786 | 151 |
-| `u_apb_regs` | 657 | 163 |
-| `u_report_tx` | 431 | 133 |
-| `u_sequencer` | 314 | 74 |
-| top level | 426 | 14 |
-| block | 103,937 | 9,075 |
+| unit | cells | flops | cells at 95dd27e |
+|---|---|---|---|
+| `u_cophase` without the scorer | 35,177 | 3,661 | 34,051 |
+| `u_cophase.u_scorer` | 39,956 | 1,935 | 39,187 |
+| `g_lane[0..3].u_lane` (four) | 15,856 | 1,076 | 15,720 |
+| `g_lane[0..3].u_feed` (four) | 3,171 | 592 | 3,172 |
+| `u_power_acc` | 2,830 | 173 | 2,971 |
+| `u_beam_select` | 2,408 | 322 | 2,408 |
+| `u_decision` | 1,561 | 171 | 1,449 |
+| `u_proj_store` | 1,406 | 175 | 1,426 |
+| `u_ce_ingest` | 940 | 428 | 940 |
+| `u_coeff_gen` | 786 | 151 | 786 |
+| `u_apb_regs` | 657 | 163 | 657 |
+| `u_report_tx` | 431 | 133 | 431 |
+| `u_sequencer` | 281 | 65 | 314 |
+| top level | 426 | 14 | 426 |
+| block | 105,886 | 9,059 | 103,937 |
 
-The standard cells take 12,881.7 um2 as synthesized and 13,543.3 um2 once
-the 9,075 flops are scan flops. With the six macros (7,373.5 um2), 52% over
-the L gives H = 158.76 um in row pairs, W = 317.52 um, a notch of 127.01 x
-79.38 um and a die of 318.60 x 159.84 um (specification, Floorplan).
-Coverage runs in CI from the freeze on.
+The standard cells take 13,052.4 um2 as synthesized and 13,712.8 um2 once
+the 9,059 flops are scan flops. The outline stays the frozen one, a die of
+318.60 x 159.84 um with a core of 317.52 x 158.76 um, a notch of 127.01 x
+79.38 um (specification, Floorplan), which gives 52.3% over the L with the
+six macros (7,373.5 um2). Left to this netlist, the floorplan would have
+derived H = 159.30 um, one row pair more.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review; the bit-exact
-reference model and its cases; the RTL, frozen; the self-checking testbench
-with its eight runs, coverage and mutants in sign-off and in CI; the
-four-state reset check; the functional and shift constraints; the whole
-flow from synthesis to GDS at full size on the frozen netlist from an empty
-build folder (run `r4`, and with every later stage, sign-off and the own
-checks, `make signoff` alone from a clean checkout in run `r7`), with the
-timing ECO, the clock stage, the hold stage and the leakage ECO as scripted
-stages on the routed database (run `r6`); sign-off of both databases
-(`SIGNOFF PASS` with `--release` on both, runs `r6` and `r7`); every own
-check of `make signoff`, the clock check now at SS, TT and FF in both
-modes; the hand-off views, committed and compared by sign-off; the Vt and
-leakage report; the integration notes; CI within 20 minutes.
+reference model and its cases; the RTL, frozen at 95dd27e and changed since
+only for the three failing tests of revision 1.1; the self-checking
+testbench with its eight runs, coverage and mutants in sign-off and in CI;
+the four-state reset check; the functional and shift constraints; the whole
+flow from synthesis to GDS at full size from an empty build folder, with
+the timing ECO, the clock stage, the hold stage (which now repairs setup
+first) and the leakage ECO as scripted stages on the routed database;
+sign-off of both databases of release 1.0 (runs `r6`, `r7`), and of
+revision 1.1 every check but `electrical` (run `r8`); every own check of
+`make signoff`; the hand-off views,
+built from the leakage ECO database, committed and compared by sign-off;
+the Vt and leakage report; the integration notes; CI within 20 minutes.
 
-Closed by run `r7` (commit 8a67f48):
+Closed by revision 1.1 (run `r8`), each with the test or check that fails
+before its repair:
 
-* `make signoff` from a clean checkout and an empty build folder, not run
-  before at the release commit: it rebuilt both databases with the figures
-  of run `r6` and gave SIGNOFF PASS on both configurations and 13 of 13
-  own checks, in 4 h 16 min; `signoff run --release` passed on both
-  databases after it (`runs/r7.rst`).
+* the done request and its error flag under `rst_n` (4e8c729, test
+  `test=cdc` of 00bdda2): no count is lost once the last word is taken,
+  and STATUS, IRQ_STATUS.ERROR and `apb_irq` follow the flag of every
+  counted report;
+* the weight of the layer not searched in the wideband amplitude sweep,
+  512 L (d82db73, case `low_snr`);
+* L2 rounded to seven significant bits, to nearest (5689a4f, becad48, case
+  `log_round`), the scorer still 14 stages deep;
+* the hand-off views from the leakage ECO database, with `[[rebuilt]]` in
+  its configuration (cd6cfb4, run `signoff_r8_eco`);
+* the outline frozen in the flow and held by the floorplan check
+  (a0d5f4c, ed5bdf9, `runs/outline_frozen.rst`);
+* setup at SS after the clock stage, -0.4 ps on the first final database
+  of run `r8`, by the setup repair of the hold stage (2eeccac,
+  `runs/r8.rst`);
+* the documents, with ten places where a reader had to guess given exactly
+  (449d7bb).
 
-Closed by run `r6`, against run `signoff_r5`:
+Open:
 
-* `clk` skew and insertion: 334.5 to 456.8 ps and 122.3 ps at SS before
-  (three tree attempts recorded in `runs/cts_gated_skew.rst`,
-  `runs/cts_skew_balance.rst`, `runs/cts_clone.rst`), now 334.5 to 424.3
-  ps and 89.8 ps, by the clock stage after the ECO, which swaps the cells
-  of the late branches to a lower threshold voltage in place
-  (`runs/r6.rst`); the clock check passes at SS, TT and FF in both modes.
-
-Closed by run `r5` (commit 8b1954e), against run `signoff_r4`:
-
-* hold at FF on the final database (-0.28 ps on one scan hop before), by
-  the hold stage after the ECO, which swaps the cells of hold paths under
-  2 ps to a higher threshold voltage in place (`runs/r5.rst`); both
-  databases of run `r5` passed `signoff run --release`
-  (`runs/signoff_r5.rst`).
-
-Closed by run `r4`, against run `signoff_r3`:
-
-* setup at SS (-15.6 ps before), now met on both databases;
-* hold at SS and TT, and at FF on the leakage ECO database;
-* clock slew at TT (69.0 ps at 23 pins before);
-* the RTL comparison (10 sequencer registers differed), by keeping the
-  encoding of every register named `state` through synthesis
-  (`runs/rtl_fsm.rst`);
-* the hand-off views, rebuilt and equal to the committed ones;
-* the ECO stage's detailed route, which now routes the whole block again
-  from its guides and passed without DRT-1231 (`runs/r4.rst`).
-
-Open, none of it a miss of a target (`signoff/pending` is removed):
-
-* Size: 104,528 cells synthesized, within the corrected plan of 104,000
-  that the sign-off size check allows 1.5 times, and about twice the
-  requirements' estimate of 50,000.
+* Slew at TT and FF on revision 1.1 (`signoff/pending`): 46 pins over
+  0.32 ns at TT and 95 at FF (94 on the leakage ECO database), worst
+  0.355 ns at FF, all loads of `u_cophase/net8414` and `u_cophase/net8674`,
+  each driven by one BUFx24 placement buffer to about 100 loads. The flow
+  repairs slew with `repair_design` at the global route, on its estimates
+  and at SS alone, where these pins read 0.3197 ns; nothing after routing
+  looks at TT and FF. The next run's ECO stage is to repair slew at TT and
+  FF on the routed database's own extraction before it routes the block
+  again (`runs/r8.rst`). Until then revision 1.1 is not signed off.
+* Size: 105,886 cells synthesized, within the plan of 104,000 that the
+  sign-off size check allows 1.5 times, and about twice the requirements'
+  estimate of 50,000.
+* No reset clears the done request and its flag, so in a four-state
+  simulation they stay unknown from power-up and the first report waits
+  at its end (read from the RTL, not simulated); the integration notes ask
+  the top's four-state simulation to deposit 0 on both. The block's own
+  four-state check runs no report and cannot show it.
 * Known weaknesses: at high SNR the subband noise in the scorer falls to a
   few units and rounds coarsely (specification, Scorer); four surviving
-  mutants cannot be seen at the ports (reasons in `doc/verification.rst`);
-  the two scorer mutants that the noise cases catch rest on one report word
-  each; detailed routing needs 35 to 38 GB of memory and about an hour on
-  eight threads, and the ECO stage routes the whole block again, so `make
-  signoff` took 4 h 16 min in run `r7` (about five hours on the slower
-  machine of run `r4`); the SRAM timing views are typical only, so
-  paths through the SRAMs are estimates at SS and FF; hold at FF is met by
-  about 2 ps on scan hops into the co-phasing unit's candidate registers,
-  and `clk` skew by 10 ps at SS, on one set of RC rules for the slow and
-  the fast corner, so a change of extraction can move them; the clock
-  check reads the rising edge alone, which every register uses.
+  mutants cannot be seen at the ports (reasons in `doc/verification.rst`,
+  not proved); the scorer mutants that the noise cases catch rest on one
+  report word each; detailed routing needs 35 to 39 GB of memory and about
+  an hour on eight threads, and the ECO stage routes the whole block
+  again, so the flow takes over three and a half hours; the SRAM timing
+  views are typical only, so paths through the SRAMs are estimates at SS
+  and FF; hold at FF is met by 2.7 ps (2.9 ps after the leakage ECO) on scan hops in the lanes' input feeds, setup at SS by 8.2 ps and `clk` skew by 10.1 ps at SS, on one set of RC rules for the slow and the fast corner, so a change of extraction can move them; the clock stage does not guard setup, and the hold
+  stage now repairs what it leaves; the clock check reads the rising edge
+  alone, which every register uses.
+* Run `r8` is not one `make signoff` from a clean checkout: the layout
+  ran at commit a0d5f4c and was brought forward to the revision's later
+  commits, whose changes touch no stage input, and the flow was restarted
+  from the hold stage after its setup repair (`runs/r8.rst`). `signoff run --release` was not run on revision 1.1, since the slew miss is open.
 
 The synthesis front end (yosys-slang) drops clocked writes through a
 part-select with a variable base; the RTL avoids that form.
@@ -239,7 +225,11 @@ checks 635 s beside it, the early sign-off 186 s and the floorplan check
 passed in 764 s at commit 16985d8 and in 639 s at commit cb2c873 (release
 1.0), within the aim of 20 minutes. `.ci/run` in a fresh clone of commit
 cd7f4a6 (the records of run `r7`), with an empty `HOME`, passed 6 of 6
-checks in 592 s on the machine of run `r7`.
+checks in 592 s on the machine of run `r7`. At commit 0dab0c6 (revision
+1.1's RTL, testbench and cases) `tests/ci.sh` passed 6 of 6 on cores 8 to
+14 beside the detailed routing of run `r8` on cores 0 to 7: the flow
+through detailed placement 629 s on four cores, the function checks 582 s
+beside it, the early sign-off 159 s and the floorplan check 21 s.
 
 ## Layout of the repository
 
@@ -270,9 +260,9 @@ configures in `signoff/nyala_pmi.toml` and does not copy or wrap. Only a
 | `make ci` | the continuous-integration checks (`.ci/run` calls it): model self-check, four-state reset check, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check |
 | `make -C tb bench` | every testbench run, as sign-off runs them |
 | `make synth`, `make detail_place`, `make placed` | synthesis, the flow through placement, the placed report and picture |
-| `make cts global_route detail_route eco eco_clock eco_hold final gds views` | the back end and the hand-off views; the ECO stage, the clock stage and the hold stage run before the final stage unless `ECO=0` is given |
-| `make views_commit` | copies the LEF abstract and both Liberty models into `views/`, which sign-off compares with the rebuilt ones |
-| `make leakage_eco`, `make leakage_gds`, `make leakage_report`, `make check_vt_eco` | the leakage ECO on the final database, its GDS, the Vt and leakage table of both databases, and the RVT floor on the ECO database |
+| `make cts global_route detail_route eco eco_clock eco_hold final gds` | the back end; the ECO stage, the clock stage and the hold stage (setup repair, then hold repair) run before the final stage unless `ECO=0` is given |
+| `make views_commit` | copies the LEF abstract and both Liberty models of the leakage ECO database into `views/`, which sign-off of that database compares with the rebuilt ones |
+| `make leakage_eco`, `make leakage_gds`, `make leakage_report`, `make check_vt_eco`, `make views` | the leakage ECO on the final database, its GDS, the Vt and leakage table of both databases, the RVT floor on the ECO database, and the hand-off views from it |
 | `make routed_image`, `make power_sources` | the routed picture from the GDS, the IR feed points from the grid |
-| `make signoff` | the whole flow and the leakage ECO from a clean checkout, the full sign-off run with `--record` on `signoff/nyala_pmi.toml` and `signoff/nyala_pmi_eco.toml`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift, floorplan and utilization over the L, Vt shares, clock skew and insertion at SS, TT and FF in both modes), each also on a bad input |
+| `make signoff` | the whole flow and the leakage ECO from a clean checkout, the hand-off views from the leakage ECO database, the full sign-off run with `--record` on `signoff/nyala_pmi.toml` and `signoff/nyala_pmi_eco.toml`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift on the final and the leakage ECO netlist, floorplan, frozen outline and utilization over the L, Vt shares, clock skew and insertion at SS, TT and FF in both modes), each also on a bad input |
 | `make release` | `signoff run --release` on both configurations, after `make signoff` and a committed record |
