@@ -175,6 +175,22 @@ database's own extraction before it routes. Every other check passes on
 both databases, among them ``rebuilt`` of the ECO configuration (3 of 3,
 the views of commit 6c557aa against those just built).
 
+For comparison, the two timing models were also built from the final
+database, as the flow of release 1.0 built them (``make
+VIEW_INPUT=build/pnr/10_final.odb VIEW_DIR=build/views_final``). Read
+against the committed models of the leakage ECO database by a short script
+outside the repository, with the tolerance of the ``rebuilt`` comparison
+(1% or 0.5 ps), 3,832 of 4,608 table entries of the FF model differ, the
+largest by 44.2 ps (clock to ``scan_out[31]``), and 3,905 of the SS model,
+the largest by 144.6 ps. The ECO configuration's ``rebuilt`` check would
+therefore fail on views taken from the final database. Sign-off itself was
+not run on those views.
+
+A run of ``electrical`` alone (``signoff run --only electrical``) on each
+configuration, after ``signoff/pending`` was committed, read the same
+pins, and both printed ``OPEN  electrical`` with the rows of the list
+(``SIGNOFF PARTIAL``, since the other checks were left out).
+
 Items of the sign-off runs (``signoff_r8``, then ``signoff_r8_eco`` where it
 differs): setup at SS +8.2 ps (+8.6 ps) from
 ``g_lane[2].u_feed/estimate[0]`` to ``g_lane[2].u_lane/i_sum[16]``; hold at

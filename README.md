@@ -27,7 +27,7 @@ a test or check that fails before its repair and passes after it:
 | `rst_n` just after a report's last word could cut the done request short of a `pclk` period (count lost) and clear its error flag while the APB side was taking it | a raised done request and its flag are held through `rst_n` until the acknowledge has crossed (4e8c729) | `test=cdc`: `rst_n` first sampled low from 3 `clk` edges before to 16 after the last word, at five phases against `pclk`, with reports that carry the flag (00bdda2) |
 | the wideband amplitude sweep weighted the rank-2 layer that is not searched 256 L, not its rank times its N, 512 L | `pmi_cophase`, model and cases (d82db73) | case `low_snr` (00bdda2), and seven earlier cases |
 | L2 truncated its argument below the seventh significant bit, against the rule that all rounding is to nearest | rounding to nearest with the carry into the exponent at the five L2 places, the scorer still 14 stages deep (5689a4f, becad48) | case `log_round`, which also fails without the carry at any one place (00bdda2) |
-| the hand-off views came from the final database, not from the leakage ECO database that is handed off | every view built from `11_leakage_eco.odb`, `[[rebuilt]]` in the ECO configuration (cd6cfb4) | sign-off `rebuilt` of the ECO configuration (run `signoff_r8_eco`: LEF and both Liberty models of commit 6c557aa equal the rebuilt ones) |
+| the hand-off views came from the final database, not from the leakage ECO database that is handed off | every view built from `11_leakage_eco.odb`, `[[rebuilt]]` in the ECO configuration (cd6cfb4) | sign-off `rebuilt` of the ECO configuration (run `signoff_r8_eco`: LEF and both Liberty models of commit 6c557aa equal the rebuilt ones); models built from the final database differ from them in 3,832 of 4,608 FF entries beyond its tolerance (`runs/r8.rst`) |
 | the outline followed the netlist that the floorplan read | outline frozen in the flow settings (a0d5f4c), the floorplan check holds the die of the specification (ed5bdf9) | `runs/outline_frozen.rst`: a netlist of another size fails the check with the outline left to it and passes with the frozen one |
 
 The RTL changes broke the freeze, so run `r8` built revision 1.1 anew:
