@@ -129,8 +129,8 @@ the timing ECO, the clock stage, the hold stage (which now repairs setup
 first) and the leakage ECO as scripted stages on the routed database;
 sign-off of both databases of release 1.0 (runs `r6`, `r7`), and of
 revision 1.1 every check but `electrical` (run `r8`); every own check of
-`make signoff`; the hand-off views,
-built from the leakage ECO database, committed and compared by sign-off;
+`make signoff`; the hand-off views, built from the leakage ECO database,
+committed and compared by sign-off;
 the Vt and leakage report; the integration notes; CI within 20 minutes.
 
 Closed by revision 1.1 (run `r8`), each with the test or check that fails
@@ -181,9 +181,12 @@ Open:
   an hour on eight threads, and the ECO stage routes the whole block
   again, so the flow takes over three and a half hours; the SRAM timing
   views are typical only, so paths through the SRAMs are estimates at SS
-  and FF; hold at FF is met by 2.7 ps (2.9 ps after the leakage ECO) on scan hops in the lanes' input feeds, setup at SS by 8.2 ps and `clk` skew by 10.1 ps at SS, on one set of RC rules for the slow and the fast corner, so a change of extraction can move them; the clock stage does not guard setup, and the hold
-  stage now repairs what it leaves; the clock check reads the rising edge
-  alone, which every register uses.
+  and FF; hold at FF is met by 2.7 ps (2.9 ps after the leakage ECO) on
+  scan hops in the lanes' input feeds, setup at SS by 8.2 ps and `clk`
+  skew by 10.1 ps at SS, on one set of RC rules for the slow and the fast
+  corner, so a change of extraction can move them; the clock stage does
+  not guard setup, and the hold stage now repairs what it leaves; the
+  clock check reads the rising edge alone, which every register uses.
 * Run `r8` is not one `make signoff` from a clean checkout: the layout
   ran at commit a0d5f4c and was brought forward to the revision's later
   commits, whose changes touch no stage input, and the flow was restarted
