@@ -175,6 +175,21 @@ database's own extraction before it routes. Every other check passes on
 both databases, among them ``rebuilt`` of the ECO configuration (3 of 3,
 the views of commit 6c557aa against those just built).
 
+A first look at the repair, outside the flow: a session of the flow's
+settings with both scenes loaded read the final database with its
+extracted parasitics at SS and FF, found the same 95 pins at FF (worst
+354.77 ps) and ran ``repair_design -slew_margin 5``::
+
+    slewtry: before: 95 slew violations
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    slewtry: after: 36 slew violations
+
+The loads of ``net8414`` came under the limit, and the 36 of ``net8674``
+(from ``place8672/A``, 349.87 ps) did not; the new buffers were not routed
+and their nets read estimates. One plain ``repair_design`` pass is
+therefore not the whole repair, and nothing of this went into the flow.
+
 For comparison, the two timing models were also built from the final
 database, as the flow of release 1.0 built them (``make
 VIEW_INPUT=build/pnr/10_final.odb VIEW_DIR=build/views_final``). Read

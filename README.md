@@ -164,7 +164,9 @@ Open:
   and at SS alone, where these pins read 0.3197 ns; nothing after routing
   looks at TT and FF. The next run's ECO stage is to repair slew at TT and
   FF on the routed database's own extraction before it routes the block
-  again (`runs/r8.rst`). Until then revision 1.1 is not signed off.
+  again; one plain `repair_design` pass, tried outside the flow, repaired
+  one of the two nets and not the other (`runs/r8.rst`). Until then
+  revision 1.1 is not signed off.
 * Size: 105,886 cells synthesized, within the plan of 104,000 that the
   sign-off size check allows 1.5 times, and about twice the requirements'
   estimate of 50,000.
