@@ -33,12 +33,83 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# High-fanout nets with slow loads. Sign-off limits the transition at every
+# data pin to 320 ps at TT and FF, and the flow's slew repair, on global-route
+# parasitics, left two nets of the co-phasing unit, each one BUFx24 driving
+# about 100 loads, at 372 and 424 ps on the routed database's extraction (run
+# r8; 95 pins over the limit at FF after sign-off). Every net with more than
+# eco_split_group loads and a load over eco_split_slew at SS or FF is split:
+# its loads are halved at the median across the wider side of their box
+# until each part has at most eco_split_group pins, and each part gets a
+# buffer of its own at its centre. The threshold, 85% of the limit, leaves
+# room for the reroute and for the threshold-voltage swaps after it.
+set eco_split_slew 272.0
+set eco_split_group 32
+set eco_split_cell BUFx12f_ASAP7_75t_L
+
+proc eco_slow_nets {limit group} {
+  set found {}
+  foreach net [get_nets -hierarchical *] {
+    set pins [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $pins] <= $group} continue
+    set worst 0.0
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit} {
+      lappend found [list $net $worst]
+    }
+  }
+  return $found
+}
+
+proc eco_bisect {loads group} {
+  if {[llength $loads] <= $group} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_bisect [lrange $sorted 0 [expr {$half - 1}]] $group] \
+    [eco_bisect [lrange $sorted $half end] $group]]
+}
+
+proc eco_split_net {net worst group cell index} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  }
+  set parts [eco_bisect $loads $group]
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    insert_buffer -buffer_cell $cell -net $net -load_pins [lmap load $part {lindex $load 0}] \
+      -location [list [format %.3f $x] [format %.3f $y]] \
+      -buffer_name eco_split_$index -net_name eco_split_net_$index
+    incr index
+  }
+  puts [format "eco: %s, %d loads up to %.1f ps, split in %d parts" [get_full_name $net] \
+    [llength $loads] $worst [llength $parts]]
+  return $index
+}
+
+set slow_nets [eco_slow_nets $eco_split_slew $eco_split_group]
+puts "eco: [llength $slow_nets] nets with more than $eco_split_group loads and a load over $eco_split_slew ps"
+
 # shift hops are timed for hold with scan_en free, as in the earlier stages
 unset_case_analysis [get_ports scan_en]
 set hold_worst [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
 set setup_worst [sta::worst_slack_cmd max]
-if {$setup_worst >= 0 && $hold_worst >= 0 && [dict size $leaf_drivers] == 0} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && [dict size $leaf_drivers] == 0 && [llength $slow_nets] == 0} {
   puts "eco: nothing to repair"
   report_stage 9_eco
   return
@@ -70,6 +141,10 @@ dict for {name inst} $leaf_drivers {
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   $inst setPlacementStatus PLACED
   $inst setLocation $x $y
+}
+set split_index 0
+foreach entry $slow_nets {
+  set split_index [eco_split_net [lindex $entry 0] [lindex $entry 1] $eco_split_group $eco_split_cell $split_index]
 }
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
