@@ -19,51 +19,55 @@ Figures from ``tests/vt/leakage_report.tcl`` at TT (``make leakage_report``),
 with the same input activity (0.1 toggles a cycle, duty 0.5, not the
 workload's) and the final database's extracted parasitics for both
 databases. Fill, tap and decap cells are not counted. The databases are
-those of run ``r8`` (revision 1.1, ``runs/r8.rst``), whose clock stage
-swapped 140 clock buffers and gates to a lower threshold voltage and whose
-hold stage swapped 8 data-path cells to a lower one for setup and 6 to a
-higher one for hold. The sign-off runs on them are ``signoff_r8`` and
-``signoff_r8_eco``.
+those of run ``r9`` (revision 1.1, ``runs/r9.rst``): run ``r8``'s layout
+from its ECO stage on, whose ECO stage split three high-fanout nets under
+12 buffers, whose clock stage swapped 134 clock buffers and gates to a
+lower threshold voltage and whose hold stage swapped 3 data-path cells to a
+lower one for setup and 5 to a higher one for hold. The sign-off runs on
+them are ``signoff_r9`` and ``signoff_r9_eco``.
 
-Final database of run ``r8`` (``10_final.odb``):
+Final database of run ``r9`` (``10_final.odb``):
 
 ==============  =======  =====  ==========  =====  ============  =====
 flavour         cells    %      area um2    %      leakage uW    %
 ==============  =======  =====  ==========  =====  ============  =====
-LVT             108,831  95.2   13,962.3    94.7   116.133       65.3
-RVT             140      0.1    36.2        0.2    0.036         0.0
-SLVT            5,386    4.7    745.4       5.1    61.694        34.7
-standard cells  114,357         14,744.0           177.862
+LVT             108,854  95.2   13,966.4    94.7   116.195       65.4
+RVT             141      0.1    36.6        0.2    0.036         0.0
+SLVT            5,376    4.7    743.9       5.0    61.516        34.6
+standard cells  114,371         14,747.0           177.747
 macros          6               7,373.5            773.400
 ==============  =======  =====  ==========  =====  ============  =====
 
-After the leakage ECO (``11_leakage_eco.odb``, 39,885 cells swapped in
-four rounds, stage time 909 s at eight threads, no cell moved and no net
+After the leakage ECO (``11_leakage_eco.odb``, 39,889 cells swapped in
+four rounds, stage time 810 s at eight threads, no cell moved and no net
 routed again):
 
 ==============  =======  =====  ==========  =====  ============  =====
 flavour         cells    %      area um2    %      leakage uW    %
 ==============  =======  =====  ==========  =====  ============  =====
-LVT             68,946   60.3   8,954.0     60.7   72.346        52.2
-RVT             40,025   35.0   5,044.5     34.2   4.558         3.3
-SLVT            5,386    4.7    745.4       5.1    61.694        44.5
-standard cells  114,357         14,744.0           138.598
+LVT             68,965   60.3   8,957.4     60.7   72.393        52.3
+RVT             40,030   35.0   5,045.7     34.2   4.561         3.3
+SLVT            5,376    4.7    743.9       5.0    61.516        44.4
+standard cells  114,371         14,747.0           138.470
 macros          6               7,373.5            773.400
 ==============  =======  =====  ==========  =====  ============  =====
 
-Standard-cell leakage at TT falls by 22.1%, from 177.9 to 138.6 uW. The
-5,386 SLVT cells stay: the leakage ECO leaves clock-tree cells as they are,
-and none of the others had the slack to go back to LVT. They now carry 45%
+Standard-cell leakage at TT falls by 22.1%, from 177.7 to 138.5 uW. The
+5,376 SLVT cells stay: the leakage ECO leaves clock-tree cells as they are,
+and none of the others had the slack to go back to LVT. They now carry 44%
 of the standard-cell leakage. The stage's own timing, on the final
 database's parasitics with hold timed with ``scan_en`` free::
 
-    before: ss setup 8.2 hold 5.8 ps, ff setup 268.7 hold 2.7 ps
-    after:  ss setup 8.6 hold 7.7 ps, ff setup 268.6 hold 2.9 ps
+    before: ss setup 3.8 hold 2.5 ps, ff setup 269.5 hold 3.0 ps
+    after:  ss setup 4.8 hold 8.0 ps, ff setup 269.3 hold 3.2 ps
 
-No figure got worse; three swaps were taken back for hold. Its count of
-pins over their slew limit, 95 before and 94 after, is of the slew miss at
-TT and FF that sign-off reads on both databases of run ``r8``
-(``signoff/pending``).
+No figure got worse; two swaps were taken back for hold. Its count of
+pins over their slew or capacitance limit at SS and FF was 0 before and
+after. In run ``r8``, before the ECO stage split the slow nets, that count
+was 95 before and 94 after, the slew miss at TT and FF that sign-off read
+on both databases of that run (``runs/r8.rst``): run ``r8`` had 108,831
+LVT, 140 RVT and 5,386 SLVT cells at 177.862 uW before the leakage ECO and
+138.598 uW after 39,885 swaps.
 
 Release 1.0 (run ``r6``, flow of commit 4a2507d) had 107,808 LVT, 129 RVT
 and 5,207 SLVT cells at 177.110 uW before the leakage ECO and 138.486 uW
@@ -76,7 +80,7 @@ Earlier databases of the same stages, for comparison: run ``r5`` (commit
 database after the leakage ECO with 39,446 swaps. The clock stage's 123
 SLVT buffers and 30 faster clock gates cost about 2 uW of standard-cell
 leakage at TT. The figures that sign-off reads on both databases of run
-``r8`` are in the README and in the run record ``runs/r8.rst``.
+``r9`` are in the README and in the run record ``runs/r9.rst``.
 
 The earlier run ``signoff_r3`` (commit 537cccc, without the timing ECO,
 which missed setup by 15.6 ps) gave 155.9 uW before and 117.8 uW after

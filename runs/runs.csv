@@ -60,3 +60,8 @@ r8_first_final,a0d5f4c (clone brought forward to 3e4d663),"10_final of revision 
 r8,2eeccac (layout from a0d5f4c; restarted from the hold stage),"synthesis to 11_leakage_eco of revision 1.1: 105,886 cells; hold stage repairs setup first (8 swaps, -0.4 to +8.2 ps at SS)",+0.008 extracted,0.000,+0.003 FF,0,0 router,14744.0
 signoff_r8,2eeccac,whole sign-off run of 10_final of run r8 (SIGNOFF FAIL: electrical only; slew at TT 46 pins and FF 95 pins over 0.32 ns on two nets; 27 passed),+0.0082,0.000,+0.0027 FF,0,0 router; 0 judged DRC,14744.0
 signoff_r8_eco,6c557aa,whole sign-off run of 11_leakage_eco of run r8 (SIGNOFF FAIL: electrical only; slew at TT 46 pins and FF 94 pins; 29 passed incl. rebuilt),+0.0086,0.000,+0.0029 FF,0,0 router; 0 judged DRC,14744.0
+r9,8db5833 (layout of r8 from the ECO stage),"ECO to 11_leakage_eco of revision 1.1: three high-fanout nets split under 12 buffers before the ECO repair; hold stage 3 setup swaps (-3.8 to +3.8 ps at SS)",+0.004 extracted,0.000,+0.003 FF,0,0 router,14747.0
+signoff_r9,d9c4d8c,whole sign-off run of 10_final of run r9 (SIGNOFF PASS; 28 passed; no slew miss at any corner),+0.0038,0.000,+0.0025 SS,0,0 router; 0 judged DRC,14747.0
+signoff_r9_eco,d9c4d8c,whole sign-off run of 11_leakage_eco of run r9 (SIGNOFF PASS; 30 passed incl. rebuilt),+0.0048,0.000,+0.0032 FF,0,0 router; 0 judged DRC,14747.0
+release_r9,09ac7de,signoff run --release of 10_final of run r9 (SIGNOFF PASS; 29 passed; record compared),+0.0038,0.000,+0.0025 SS,0,0 router; 0 judged DRC,14747.0
+release_r9_eco,09ac7de,signoff run --release of 11_leakage_eco of run r9 (SIGNOFF PASS; 31 passed; record compared),+0.0048,0.000,+0.0032 FF,0,0 router; 0 judged DRC,14747.0

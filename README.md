@@ -14,7 +14,7 @@ AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, closed at
 The L-shaped outline leaves the north-east notch to the channel estimator.
 The channel SRAMs and the projection SRAM stand on the south edge of the
 west part, the power SRAM in the south-east corner. The picture shows the
-signal layers M2 to M7 of the final database of run `r8` (revision 1.1),
+signal layers M2 to M7 of the final database of run `r9` (revision 1.1),
 with the grid's M7 straps among them (`make routed_image`).
 
 ## Targets and results
@@ -27,33 +27,38 @@ a test or check that fails before its repair and passes after it:
 | `rst_n` just after a report's last word could cut the done request short of a `pclk` period (count lost) and clear its error flag while the APB side was taking it | a raised done request and its flag are held through `rst_n` until the acknowledge has crossed (4e8c729) | `test=cdc`: `rst_n` first sampled low from 3 `clk` edges before to 16 after the last word, at five phases against `pclk`, with reports that carry the flag (00bdda2) |
 | the wideband amplitude sweep weighted the rank-2 layer that is not searched 256 L, not its rank times its N, 512 L | `pmi_cophase`, model and cases (d82db73) | case `low_snr` (00bdda2), and seven earlier cases |
 | L2 truncated its argument below the seventh significant bit, against the rule that all rounding is to nearest | rounding to nearest with the carry into the exponent at the five L2 places, the scorer still 14 stages deep (5689a4f, becad48) | case `log_round`, which also fails without the carry at any one place (00bdda2) |
-| the hand-off views came from the final database, not from the leakage ECO database that is handed off | every view built from `11_leakage_eco.odb`, `[[rebuilt]]` in the ECO configuration (cd6cfb4) | sign-off `rebuilt` of the ECO configuration (run `signoff_r8_eco`: LEF and both Liberty models of commit 6c557aa equal the rebuilt ones); models built from the final database differ from them in 3,832 of 4,608 FF entries beyond its tolerance (`runs/r8.rst`) |
+| the hand-off views came from the final database, not from the leakage ECO database that is handed off | every view built from `11_leakage_eco.odb`, `[[rebuilt]]` in the ECO configuration (cd6cfb4) | sign-off `rebuilt` of the ECO configuration (runs `signoff_r8_eco` and `signoff_r9_eco`: LEF and both Liberty models of commits 6c557aa and 1baf7a0 equal the rebuilt ones); models built from the final database differ from them in 3,832 of 4,608 FF entries beyond its tolerance (`runs/r8.rst`) |
 | the outline followed the netlist that the floorplan read | outline frozen in the flow settings (a0d5f4c), the floorplan check holds the die of the specification (ed5bdf9) | `runs/outline_frozen.rst`: a netlist of another size fails the check with the outline left to it and passes with the frozen one |
 
 The RTL changes broke the freeze, so run `r8` built revision 1.1 anew:
 synthesis, layout, the timing, clock and hold stages, the leakage ECO,
 the hand-off views from the leakage ECO database, sign-off of both
-databases and the own checks (`runs/r8.rst`). Sign-off of both databases passes every check but one: slew at TT and
-FF on the loads of two high-fanout nets of the co-phasing unit (runs
-`signoff_r8` and `signoff_r8_eco`, `SIGNOFF FAIL` with only `electrical`
-failed, 27 and 29 checks passed). The own checks pass 14 of 14.
+databases and the own checks (`runs/r8.rst`). Its sign-off passed every
+check but one: slew over 0.32 ns at TT and FF (worst 0.355 ns) on the
+loads of two nets of the co-phasing unit that one BUFx24 each drove to
+about 100 loads, since the flow repaired slew at the global route alone,
+on its estimates. The ECO stage now splits such nets by location under
+buffers of their own, on the routed database's extraction at SS and FF,
+before it routes the block again (8db5833), and run `r9` rebuilt run
+`r8`'s layout from the ECO stage on (`runs/r9.rst`).
 
-Release 1.0 is commit 2f9d157 and its records: the design and flow of
-commit 4a2507d, signed off by runs `r6` and `r7` (`runs/r6.rst`,
-`runs/r7.rst`), run `r7` from a clean checkout of commit 8a67f48 with
-`make signoff` alone in 4 h 16 min. Its figures stand beside those of
-revision 1.1 below.
-
-* **Revision 1.1 is not signed off.** Its one miss, slew over 0.32 ns at
-  TT and FF (worst 0.355 ns) on two nets that one BUFx24 each drives to
-  about 100 loads, stands in `signoff/pending`, with its cause: the flow
-  repairs slew at SS alone, where these pins read 0.3197 ns. The repair
-  needs new buffers and a route, which the next run's ECO stage is to make.
-* Release 1.0 stays signed off: `SIGNOFF PASS` with `signoff run
+* **Revision 1.1 is signed off**: `SIGNOFF PASS` on the final database
+  (run `signoff_r9`, 28 checks passed) and on the leakage ECO database
+  that is handed off (run `signoff_r9_eco`, 30 checks passed, `rebuilt`
+  among them), both with `--record` at commit d9c4d8c, and 14 of 14 own
+  checks.
+  `signoff run --release` then gave `SIGNOFF PASS` on both at commit
+  09ac7de, the committed record compared (runs `release_r9`, 29 checks,
+  and `release_r9_eco`, 31 checks).
+* Release 1.0 is commit 2f9d157 and its records: the design and flow of
+  commit 4a2507d, signed off by runs `r6` and `r7` (`runs/r6.rst`,
+  `runs/r7.rst`), run `r7` from a clean checkout of commit 8a67f48 with
+  `make signoff` alone in 4 h 16 min, and `SIGNOFF PASS` with `signoff run
   --release` on both of its databases (runs `release_r6`, `release_r7` and
-  `release_r6_eco`, `release_r7_eco`), and 13 of 13 own checks.
+  `release_r6_eco`, `release_r7_eco`). Its figures stand beside those of
+  revision 1.1 below.
 
-| target | specification | revision 1.1, run `r8` | release 1.0, run `r7` | from | state |
+| target | specification | revision 1.1, run `r9` | release 1.0, run `r7` | from | state |
 |---|---|---|---|---|---|
 | function | bit-exact with the model | every report of the 22 generated cases bit-exact, 8 bench runs | every report of the 19 cases then generated | sign-off `bench` | met |
 | gate-level simulation | bench passes on both netlists from random starts | passes | passes | sign-off `gatesim` | met |
@@ -61,15 +66,15 @@ revision 1.1 below.
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.5%; 28 of 30, 18 of 20 | 99.8% and 99.5%; 28 of 30, 18 of 20 | sign-off `coverage`, `mutants` | met |
 | size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 105,886 cells synthesized | 104,528 | sign-off `size` | met against the plan, twice the estimate |
 | outline | die 50,924 to 50,926 um2, frozen | 318.60 x 159.84 um (50,925 um2 bounding box) | the same | sign-off goals, floorplan check | met |
-| core clock, setup | 1.0 GHz at SS | +8.2 ps on the final database, +8.6 ps after the leakage ECO | +8.8 and +9.3 ps | sign-off `slack` | met |
-| hold at SS, TT and FF | met | worst at FF: +2.7 ps on the final database, +2.9 ps after the leakage ECO | +2.1 and +2.5 ps | sign-off `slack` | met |
-| electrical | no slew, capacitance or fanout miss | slew over 0.32 ns at TT (46 pins) and FF (95 pins, 94 after the leakage ECO), worst 0.355 ns at FF, on two nets of the co-phasing unit; none at SS | none | sign-off `electrical` | **open** (`signoff/pending`) |
-| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | 19.9 ps at SS; 54.7 ps at TT | 16.4 ps; 52.8 ps | sign-off `clocks` | met |
-| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 302.4 to 392.3 ps, skew 89.9 ps (functional mode); shift mode 302.4 to 389.5 ps, 87.1 ps; at TT and FF at most 306.9 ps and 70.7 ps; `pclk` at most 201.6 ps and 45.7 ps | `clk` at SS 334.5 to 424.3 ps, skew 89.8 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
+| core clock, setup | 1.0 GHz at SS | +3.8 ps on the final database, +4.8 ps after the leakage ECO | +8.8 and +9.3 ps | sign-off `slack` | met |
+| hold at SS, TT and FF | met | +2.5 ps at SS, +4.5 at TT, +3.0 at FF on the final database; +8.0, +4.5 and +3.2 ps after the leakage ECO | worst +2.1 and +2.5 ps | sign-off `slack` | met |
+| electrical | no slew, capacitance or fanout miss | none; worst slew 0.3177 ns at SS (a clock gate's enable), 0.237 ns at TT, 0.243 ns at FF (run `r8`: 46 pins over 0.32 ns at TT, 95 at FF) | none | sign-off `electrical` | met |
+| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | 19.6 ps at SS; 54.7 ps at TT | 16.4 ps; 52.8 ps | sign-off `clocks` | met |
+| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 302.8 to 392.7 ps, skew 89.9 ps (functional mode); shift mode 302.8 to 392.7 ps, 89.8 ps; at TT and FF at most 307.1 ps and 70.8 ps; `pclk` at most 201.5 ps and 45.7 ps | `clk` at SS 334.5 to 424.3 ps, skew 89.8 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
 | starting utilization | 52% over the L | 52.3% at the floorplan, at the frozen outline; 55.2% placed; floorplan check passes | 51.9% | `tests/floorplan` | met |
 | SLVT share | at most 28% of cells | 4.7% | 4.6% | `tests/vt/check_vt.tcl` | met |
-| RVT share after the leakage ECO | at least 35% | 35.0% (39,885 cells swapped in place), standard-cell leakage at TT 177.9 to 138.6 uW | 35.0%, 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco` | met |
-| static IR drop | at most 3% per rail | VDD 0.85%, VSS 1.93% | VDD 1.22%, VSS 1.93% | sign-off `ir` | met |
+| RVT share after the leakage ECO | at least 35% | 35.0% (39,889 cells swapped in place), standard-cell leakage at TT 177.7 to 138.5 uW | 35.0%, 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco` | met |
+| static IR drop | at most 3% per rail | VDD 0.85%, VSS 1.93% (0.84% and 1.92% after the leakage ECO) | VDD 1.22%, VSS 1.93% | sign-off `ir` | met |
 | power | none | 53.6 mW at TT on the workload (53.3 mW after the leakage ECO; SRAM power from the locked macro figures, an estimate) | 53.5 and 53.2 mW | sign-off `power` | recorded |
 | scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final and of the leakage ECO netlist | the final netlist | own checks | met |
 | routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | the same | sign-off `routing`, `lvs` | met |
@@ -77,9 +82,10 @@ revision 1.1 below.
 | RTL against netlist | registers paired and equal | 7 of 7 items pass | 7 of 7 | sign-off `rtl` | met |
 | hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models of the leakage ECO database equal (ECO configuration) | those of the final database equal | sign-off `rebuilt` | met |
 
-The figures line of each run is in `runs/signoff.csv` (`--record`), the
-record of run `r8` and its sign-off runs in `runs/r8.rst`, and the worst
-paths at SS and FF in `runs/signoff_r8_worst_paths.txt`; those of release
+The figures line of each run is in `runs/signoff.csv` (`--record`, runs
+`signoff_r9` and `signoff_r9_eco`), the record of run `r9` and its
+sign-off runs in `runs/r9.rst` (run `r8`, from synthesis, in `runs/r8.rst`),
+and the worst paths at SS and FF in `runs/signoff_r9_worst_paths.txt`; those of release
 1.0 are in `runs/r7.rst` and `runs/signoff_r7_worst_paths.txt`.
 
 ## RTL freeze
@@ -127,14 +133,14 @@ the four-state reset check; the functional and shift constraints; the whole
 flow from synthesis to GDS at full size from an empty build folder, with
 the timing ECO, the clock stage, the hold stage (which now repairs setup
 first) and the leakage ECO as scripted stages on the routed database;
-sign-off of both databases of release 1.0 (runs `r6`, `r7`), and of
-revision 1.1 every check but `electrical` (run `r8`); every own check of
+sign-off of both databases of release 1.0 (runs `r6`, `r7`) and of
+revision 1.1 (run `r9`); every own check of
 `make signoff`; the hand-off views, built from the leakage ECO database,
 committed and compared by sign-off;
 the Vt and leakage report; the integration notes; CI within 20 minutes.
 
-Closed by revision 1.1 (run `r8`), each with the test or check that fails
-before its repair:
+Closed by revision 1.1 (runs `r8` and `r9`), each with the test or check
+that fails before its repair:
 
 * the done request and its error flag under `rst_n` (4e8c729, test
   `test=cdc` of 00bdda2): no count is lost once the last word is taken,
@@ -152,21 +158,15 @@ before its repair:
   of run `r8`, by the setup repair of the hold stage (2eeccac,
   `runs/r8.rst`);
 * the documents, with ten places where a reader had to guess given exactly
-  (449d7bb).
+  (449d7bb);
+* slew at TT and FF, which sign-off failed on run `r8` (46 pins over
+  0.32 ns at TT, 95 at FF): the ECO stage splits every net of more than 32
+  loads with a load over 272 ps at SS or FF under buffers at the centres
+  of its load groups (8db5833); on run `r9` no pin is over the limit at
+  any corner (`runs/r9.rst`).
 
 Open:
 
-* Slew at TT and FF on revision 1.1 (`signoff/pending`): 46 pins over
-  0.32 ns at TT and 95 at FF (94 on the leakage ECO database), worst
-  0.355 ns at FF, all loads of `u_cophase/net8414` and `u_cophase/net8674`,
-  each driven by one BUFx24 placement buffer to about 100 loads. The flow
-  repairs slew with `repair_design` at the global route, on its estimates
-  and at SS alone, where these pins read 0.3197 ns; nothing after routing
-  looks at TT and FF. The next run's ECO stage is to repair slew at TT and
-  FF on the routed database's own extraction before it routes the block
-  again; one plain `repair_design` pass, tried outside the flow, repaired
-  one of the two nets and not the other (`runs/r8.rst`). Until then
-  revision 1.1 is not signed off.
 * Size: 105,886 cells synthesized, within the plan of 104,000 that the
   sign-off size check allows 1.5 times, and about twice the requirements'
   estimate of 50,000.
@@ -183,16 +183,21 @@ Open:
   an hour on eight threads, and the ECO stage routes the whole block
   again, so the flow takes over three and a half hours; the SRAM timing
   views are typical only, so paths through the SRAMs are estimates at SS
-  and FF; hold at FF is met by 2.7 ps (2.9 ps after the leakage ECO) on
-  scan hops in the lanes' input feeds, setup at SS by 8.2 ps and `clk`
+  and FF; hold is met by 2.5 ps at SS on a hop of the scorer's valid
+  pipeline and by 3.0 ps at FF on a scan hop of a lane's input feed
+  (3.2 ps after the leakage ECO), setup at SS by 3.8 ps (4.8 ps after the
+  leakage ECO), slew at SS by 2.3 ps on one clock gate's enable, and `clk`
   skew by 10.1 ps at SS, on one set of RC rules for the slow and the fast
   corner, so a change of extraction can move them; the clock stage does
   not guard setup, and the hold stage now repairs what it leaves; the
   clock check reads the rising edge alone, which every register uses.
-* Run `r8` is not one `make signoff` from a clean checkout: the layout
-  ran at commit a0d5f4c and was brought forward to the revision's later
-  commits, whose changes touch no stage input, and the flow was restarted
-  from the hold stage after its setup repair (`runs/r8.rst`). `signoff run --release` was not run on revision 1.1, since the slew miss is open.
+* Revision 1.1's layout is not one `make signoff` from a clean checkout:
+  run `r8` ran at commit a0d5f4c and was brought forward to the revision's
+  later commits, whose changes touch no stage input, and restarted from
+  the hold stage after its setup repair (`runs/r8.rst`); run `r9` took
+  that layout from the ECO stage on at commit 8db5833 (`runs/r9.rst`).
+  The content stamps made those restarts, so a clean run at the present
+  commit is expected to give the same databases, but none was made.
 
 The synthesis front end (yosys-slang) drops clocked writes through a
 part-select with a variable base; the RTL avoids that form.
@@ -265,7 +270,7 @@ configures in `signoff/nyala_pmi.toml` and does not copy or wrap. Only a
 | `make ci` | the continuous-integration checks (`.ci/run` calls it): model self-check, four-state reset check, sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check |
 | `make -C tb bench` | every testbench run, as sign-off runs them |
 | `make synth`, `make detail_place`, `make placed` | synthesis, the flow through placement, the placed report and picture |
-| `make cts global_route detail_route eco eco_clock eco_hold final gds` | the back end; the ECO stage, the clock stage and the hold stage (setup repair, then hold repair) run before the final stage unless `ECO=0` is given |
+| `make cts global_route detail_route eco eco_clock eco_hold final gds` | the back end; the ECO stage (slow high-fanout nets split, timing repair, the block routed again), the clock stage and the hold stage (setup repair, then hold repair) run before the final stage unless `ECO=0` is given |
 | `make views_commit` | copies the LEF abstract and both Liberty models of the leakage ECO database into `views/`, which sign-off of that database compares with the rebuilt ones |
 | `make leakage_eco`, `make leakage_gds`, `make leakage_report`, `make check_vt_eco`, `make views` | the leakage ECO on the final database, its GDS, the Vt and leakage table of both databases, the RVT floor on the ECO database, and the hand-off views from it |
 | `make routed_image`, `make power_sources` | the routed picture from the GDS, the IR feed points from the grid |
