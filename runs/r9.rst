@@ -28,8 +28,8 @@ loads whose worst load slew (the larger of the two scenes) was over 250 ps::
     g_lane[3].u_feed/net11467   73 loads  BUFx5_ASAP7_75t_L    251.5 ps
 
 On the final database of run ``r8`` only the first two were still over
-250 ps (354.8 and 349.9 ps), the ECO's timing repair having resized the
-others' drivers. Each of the two is a placement buffer of the largest size
+250 ps (354.8 and 349.9 ps); the others had come under 250 ps through
+that run's ECO stage (not traced further). Each of the two is a placement buffer of the largest size
 that drives about 100 loads spread over the unit, so neither resizing nor
 one more buffer in front of it brings its far loads under the limit; the
 loads have to be shared out. The same session then split every net of
