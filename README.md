@@ -239,7 +239,8 @@ checks in 592 s on the machine of run `r7`. At commit 0dab0c6 (revision
 1.1's RTL, testbench and cases) `tests/ci.sh` passed 6 of 6 on cores 8 to
 14 beside the detailed routing of run `r8` on cores 0 to 7: the flow
 through detailed placement 629 s on four cores, the function checks 582 s
-beside it, the early sign-off 159 s and the floorplan check 21 s.
+beside it, the early sign-off 159 s and the floorplan check 21 s. At commit b73c8a0 (the records of run `r9`) `tests/ci.sh` passed 6 of 6
+in 607 s with the machine otherwise idle.
 
 ## Layout of the repository
 
