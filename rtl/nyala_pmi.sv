@@ -60,6 +60,23 @@ module nyala_pmi #(
     .q   (prst)
   );
 
+  // the APB reset as the core sees it, for the done request and its flag:
+  // presetn itself, and the APB registers' reset
+  logic apb_rst_early;
+  logic apb_rst_core;
+
+  pmi_sync u_presetn_core_sync (
+    .clk (clk),
+    .d   (~presetn),
+    .q   (apb_rst_early)
+  );
+
+  pmi_sync u_prst_core_sync (
+    .clk (clk),
+    .d   (prst),
+    .q   (apb_rst_core)
+  );
+
   // crossings
   logic        enable;
   logic        enable_sync;
@@ -179,7 +196,9 @@ module nyala_pmi #(
     .report_seq     (report_seq),
     .done_req       (done_req),
     .done_err       (done_err),
-    .done_ack_sync  (done_ack_sync)
+    .done_ack_sync  (done_ack_sync),
+    .apb_rst_early  (apb_rst_early),
+    .apb_rst_core   (apb_rst_core)
   );
 
   // estimate ingest

@@ -2,6 +2,8 @@ module pmi_sequencer (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        apb_rst_early,
+  input  logic        apb_rst_core,
 
   input  logic        enable_sync,
   input  logic        ce_tvalid_seen,
@@ -215,23 +217,40 @@ module pmi_sequencer (
     end
   end
 
-  // A raised request and its flag are held through rst until the acknowledge
-  // has crossed, so that a core reset right after a report can't cut the
-  // request short of a pclk period or change the flag while it is taken.
+  // The done request and its flag are cleared by the APB reset alone.
+  // apb_rst_early is presetn crossed into clk: while it is high the request
+  // is held low, so a report that ends then is dropped, as the APB side would
+  // not count it, and it falls early enough that a report taken after presetn
+  // rises is raised and counted. The flag is cleared only while the APB
+  // registers are also in reset (apb_rst_core, prst crossed into clk), where
+  // nothing samples it. rst clears neither: a raised request and its flag are
+  // held through rst until the acknowledge has crossed, so that a core reset
+  // right after a report can't cut the request short of a pclk period or
+  // change the flag while it is taken.
+  logic flag_clear;
   logic flag_clk;
+
+  assign flag_clear = apb_rst_early && apb_rst_core;
 
   pmi_clock_gate u_flag_gate (
     .clk     (clk),
-    .enable  (done_raise && !rst),
+    .enable  (flag_clear || (done_raise && !rst)),
     .scan_en (scan_en),
     .gclk    (flag_clk)
   );
 
-  always_ff @(posedge flag_clk)
-    done_err <= report_error;
+  always_ff @(posedge flag_clk) begin
+    if (flag_clear) begin
+      done_err <= 1'b0;
+    end else begin
+      done_err <= report_error;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (done_raise && !rst) begin
+    if (apb_rst_early) begin
+      done_req <= 1'b0;
+    end else if (done_raise && !rst) begin
       done_req <= 1'b1;
     end else if (done_ack_sync) begin
       done_req <= 1'b0;
