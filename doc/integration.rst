@@ -145,7 +145,12 @@ against them. The specification allows at most 450 ps of insertion and
 
 Both resets are active low and may change at any time relative to their
 clock. Each passes a two-flop synchronizer inside the block and then drives
-synchronous resets only. The specification (Clocks, resets and crossings,
+synchronous resets only. ``presetn`` also passes one on ``clk``
+(``u_presetn_core_sync``), and the APB domain's reset another
+(``u_prst_core_sync``), which together clear the core's done request and
+its error flag. From power-up, every output is known once both resets have
+been held for their minimum length, with no value deposited inside the
+block. The specification (Clocks, resets and crossings,
 Resets) sets their minimum lengths:
 
 ===========  ==================  ==============================
@@ -154,18 +159,6 @@ reset        minimum length      input delay in the constraints
 ``rst_n``    4 ``clk`` cycles    500 ps against ``clk``
 ``presetn``  4 ``pclk`` cycles   500 ps against ``pclk``
 ===========  ==================  ==============================
-
-No reset clears the done request (``u_sequencer.done_req``) or its error
-flag (``u_sequencer.done_err``), because a raised request must survive
-``rst_n`` until its acknowledge has crossed. In silicon a request that
-powers up high is acknowledged after ``presetn`` and not counted. A
-four-state simulation has no such resolution. Read from the RTL (not
-simulated), the two flops stay unknown from power-up, ``REPORT_COUNT`` and
-``IRQ_STATUS`` then read unknown after ``presetn``, and the first report
-waits at its end for a handshake that never becomes free. A four-state
-simulation of the top must therefore deposit 0 on both flops at time zero.
-The block's own four-state reset check judges only the control outputs
-after reset and runs no report, so it does not show this.
 
 Port budgets
 ------------

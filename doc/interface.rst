@@ -184,9 +184,10 @@ Meeting requests
 | ``rst_n`` after the last word of a report is   | the report is counted, with its error flag: a raised done        |
 | taken                                          | request and its flag are held until the acknowledge has crossed  |
 +------------------------------------------------+------------------------------------------------------------------+
-| ``presetn`` and a done handshake               | a report whose last word is taken after ``presetn`` rises is     |
-|                                                | counted, one taken more than two ``pclk`` cycles before it       |
-|                                                | rises is not, and one in between may or may not be               |
+| ``presetn`` and a done handshake               | a report whose last word is taken at the second ``clk`` edge     |
+|                                                | after ``presetn`` rises or later is counted, one taken before    |
+|                                                | ``presetn`` rises is not, and one taken at the first ``clk``     |
+|                                                | edge after the rise may or may not be                            |
 +------------------------------------------------+------------------------------------------------------------------+
 | ``rst_n`` and ``presetn`` together             | each domain resets as it does alone; the order in which they     |
 |                                                | end is free                                                      |

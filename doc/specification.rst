@@ -481,6 +481,7 @@ signal                      direction            scheme
 configuration snapshot      APB to core          four-phase request and acknowledge, holding register
 report done and error flag  core to APB          four-phase request and acknowledge, the flag held with the request
 ``rst_n``, ``presetn``      pin to own domain    two-flop synchronizer, synchronous reset after it
+``presetn``, APB reset      APB to core          two-flop synchronizers, clear the done request and flag
 ==========================  ===================  =========================================================
 
 APB writes always land in the live registers. Between reports the core
@@ -509,10 +510,18 @@ request that has not yet been raised, and resets the sequence number.
 
 The APB side acknowledges every request, and counts it when the synchronized
 request rises while the APB domain is out of reset. It sees the request two
-to three ``pclk`` cycles late. A report whose last word is taken after
-``presetn`` rises is therefore counted, one whose last word is taken more
-than two ``pclk`` cycles before ``presetn`` rises is not, and one in between
-may or may not be. A reset of either side alone never raises a done event.
+to three ``pclk`` cycles late, no earlier than its own reset ends after
+``presetn`` rises. The core sees ``presetn`` through a two-flop synchronizer
+of its own. While that synchronizer shows the pin low the request is held
+low, so a request already raised is dropped and a report that ends then
+raises none. The error flag is cleared only while the APB domain's
+synchronized reset, crossed back into ``clk``, is also high, so it never
+changes while the APB side may sample it. This needs a ``pclk`` period of
+more than three ``clk`` periods. After ``presetn``, ``REPORT_COUNT`` counts
+a report whose last word is taken at the second ``clk`` edge after
+``presetn`` rises or later, and not one taken before ``presetn`` rises. One
+taken at the first ``clk`` edge after the rise may or may not be counted. A
+reset of either side alone never raises a done event.
 
 Resets
 ~~~~~~
@@ -539,7 +548,9 @@ reset          effect alone                                                     
 =============  ======================================================================  ==================
 
 The minimum length covers the two synchronizer stages, the clock gate's
-latch and one clock edge. A reset ends when its synchronizer releases the
+latch and one clock edge. For ``presetn`` it also covers the crossing of
+the APB domain's reset into ``clk`` that clears the done flag, which takes
+three ``clk`` cycles at most. A reset ends when its synchronizer releases the
 domain, two to three cycles after the pin rises. After ``rst_n`` alone
 during a snapshot, the next snapshot may return the copy made for the
 interrupted request, taken at most three ``clk`` cycles before the new

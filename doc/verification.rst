@@ -41,10 +41,19 @@ run                    what it checks
 =====================  ===================================================================
 
 The sustained workload takes 46,695 cycles a report (limit 48,000). The
-four-state reset check (``tests/fourstate/run.sh``, Icarus) starts from
-all-X and fails if a control output is unknown once both resets have been
-held for their minimum length; it fails as intended with ``rst_n`` left
-off and with unknown inputs.
+four-state reset check (``tests/fourstate/run.sh``, Icarus) starts with
+every register and memory unknown and nothing deposited, holds ``rst_n``
+and ``presetn`` low from time zero for their minimum length (4 cycles each
+by default, ``+rst_cycles`` and ``+prst_cycles`` change them), with
+``pclk`` at 5.014 ns. It then writes ``CTRL`` with 1, loads one report of
+160 beats at the reset configuration (S = 5, L = 4) with ``rpt_tready``
+high, and reads ``REPORT_COUNT``, ``STATUS`` and ``IRQ_STATUS``. It fails
+if any output is unknown from the end of both resets to 400 ``clk`` cycles
+after the report, if the report is not 8 words, or if a register reads
+other than 1, 0 and 1. It fails as intended with ``rst_n`` left off, with
+unknown inputs, and on the sequencer before the done request and its flag
+were cleared by ``presetn`` (``REPORT_COUNT`` read 0x24a2 and
+``IRQ_STATUS`` unknown).
 
 Cases
 -----

@@ -14,6 +14,59 @@ setup at SS 0.4 ps short, and sign-off read the same miss on that final
 database, so the hold stage gained a setup repair (commit 2eeccac) and the
 flow ran again from the hold stage.
 
+Repairs of revision 1.1
+-----------------------
+
+Revision 1.1 repairs five faults of release 1.0 (commit 2f9d157). Each
+repair has a test or check that fails before it and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - fault in release 1.0
+     - repair
+     - test or check
+   * - ``rst_n`` just after a report's last word could cut the done
+       request short of a ``pclk`` period (count lost) and clear its error
+       flag while the APB side was taking it
+     - a raised done request and its flag held through ``rst_n`` until the
+       acknowledge has crossed (4e8c729)
+     - ``test=cdc``: ``rst_n`` first sampled low from 3 ``clk`` edges
+       before to 16 after the last word, at five phases against ``pclk``,
+       with reports that carry the flag (00bdda2)
+   * - the wideband amplitude sweep weighted the rank-2 layer that is not
+       searched 256 L, not its rank times its N, 512 L
+     - ``pmi_cophase``, model and cases (d82db73)
+     - case ``low_snr`` (00bdda2), and seven earlier cases
+   * - L2 truncated its argument below the seventh significant bit,
+       against the rule that all rounding is to nearest
+     - rounding to nearest with the carry into the exponent at the five L2
+       places, the scorer still 14 stages deep (5689a4f, becad48)
+     - case ``log_round``, which also fails without the carry at any one
+       place (00bdda2)
+   * - the hand-off views came from the final database, not from the
+       leakage ECO database that is handed off
+     - every view built from ``11_leakage_eco.odb``, ``[[rebuilt]]`` in the
+       ECO configuration (cd6cfb4)
+     - sign-off ``rebuilt`` of the ECO configuration (runs
+       ``signoff_r8_eco`` and ``signoff_r9_eco``); models built from the
+       final database differ from them in 3,832 of 4,608 FF entries
+       beyond its tolerance (Views and sign-off, below)
+   * - the outline followed the netlist that the floorplan read
+     - outline frozen in the flow settings (a0d5f4c), the floorplan check
+       holds the die of the specification (ed5bdf9)
+     - ``runs/outline_frozen.rst``: a netlist of another size fails the
+       check with the outline left to it and passes with the frozen one
+
+Runs ``r8`` and ``r9`` together also closed setup at SS after the clock
+stage (-0.4 ps on the first final database of this run, repaired by the
+hold stage's setup repair, 2eeccac, below), slew at TT and FF (46 pins
+over 0.32 ns at TT and 95 at FF in this run's sign-off, none in run
+``r9`` after the ECO stage's split of slow high-fanout nets, 8db5833,
+``runs/r9.rst``), and ten places in the documents where a reader had to
+guess (449d7bb).
+
 Stages
 ------
 

@@ -19,44 +19,18 @@ with the grid's M7 straps among them (`make routed_image`).
 
 ## Targets and results
 
-Revision 1.1 repairs five faults of release 1.0 (commit 2f9d157). Each has
-a test or check that fails before its repair and passes after it:
-
-| fault in release 1.0 | repair | test or check |
-|---|---|---|
-| `rst_n` just after a report's last word could cut the done request short of a `pclk` period (count lost) and clear its error flag while the APB side was taking it | a raised done request and its flag are held through `rst_n` until the acknowledge has crossed (4e8c729) | `test=cdc`: `rst_n` first sampled low from 3 `clk` edges before to 16 after the last word, at five phases against `pclk`, with reports that carry the flag (00bdda2) |
-| the wideband amplitude sweep weighted the rank-2 layer that is not searched 256 L, not its rank times its N, 512 L | `pmi_cophase`, model and cases (d82db73) | case `low_snr` (00bdda2), and seven earlier cases |
-| L2 truncated its argument below the seventh significant bit, against the rule that all rounding is to nearest | rounding to nearest with the carry into the exponent at the five L2 places, the scorer still 14 stages deep (5689a4f, becad48) | case `log_round`, which also fails without the carry at any one place (00bdda2) |
-| the hand-off views came from the final database, not from the leakage ECO database that is handed off | every view built from `11_leakage_eco.odb`, `[[rebuilt]]` in the ECO configuration (cd6cfb4) | sign-off `rebuilt` of the ECO configuration (runs `signoff_r8_eco` and `signoff_r9_eco`: LEF and both Liberty models of commits 6c557aa and 1baf7a0 equal the rebuilt ones); models built from the final database differ from them in 3,832 of 4,608 FF entries beyond its tolerance (`runs/r8.rst`) |
-| the outline followed the netlist that the floorplan read | outline frozen in the flow settings (a0d5f4c), the floorplan check holds the die of the specification (ed5bdf9) | `runs/outline_frozen.rst`: a netlist of another size fails the check with the outline left to it and passes with the frozen one |
-
-The RTL changes broke the freeze, so run `r8` built revision 1.1 anew:
-synthesis, layout, the timing, clock and hold stages, the leakage ECO,
-the hand-off views from the leakage ECO database, sign-off of both
-databases and the own checks (`runs/r8.rst`). Its sign-off passed every
-check but one: slew over 0.32 ns at TT and FF (worst 0.355 ns) on the
-loads of two nets of the co-phasing unit that one BUFx24 each drove to
-about 100 loads, since the flow repaired slew at the global route alone,
-on its estimates. The ECO stage now splits such nets by location under
-buffers of their own, on the routed database's extraction at SS and FF,
-before it routes the block again (8db5833), and run `r9` rebuilt run
-`r8`'s layout from the ECO stage on (`runs/r9.rst`).
-
 * **Revision 1.1 is signed off**: `SIGNOFF PASS` on the final database
   (run `signoff_r9`, 28 checks passed) and on the leakage ECO database
   that is handed off (run `signoff_r9_eco`, 30 checks passed, `rebuilt`
-  among them), both with `--record` at commit d9c4d8c, and 14 of 14 own
-  checks.
-  `signoff run --release` then gave `SIGNOFF PASS` on both at commit
-  09ac7de, the committed record compared (runs `release_r9`, 29 checks,
-  and `release_r9_eco`, 31 checks).
-* Release 1.0 is commit 2f9d157 and its records: the design and flow of
-  commit 4a2507d, signed off by runs `r6` and `r7` (`runs/r6.rst`,
-  `runs/r7.rst`), run `r7` from a clean checkout of commit 8a67f48 with
-  `make signoff` alone in 4 h 16 min, and `SIGNOFF PASS` with `signoff run
-  --release` on both of its databases (runs `release_r6`, `release_r7` and
-  `release_r6_eco`, `release_r7_eco`). Its figures stand beside those of
-  revision 1.1 below.
+  among them), both with `--record` at commit d9c4d8c, 14 of 14 own
+  checks, and `SIGNOFF PASS` from `signoff run --release` on both at
+  commit 09ac7de (runs `release_r9` and `release_r9_eco`).
+* Revision 1.2 (commit ed2233c) clears the done request and its error
+  flag with `presetn`, so the block simulates in four states from
+  power-up. Its layout, run `r10`, is in progress; the table gives
+  revision 1.1's figures until it is signed off.
+* Release 1.0 is commit 2f9d157, signed off by runs `r6` and `r7`
+  (`runs/r7.rst`), with `signoff run --release` on both databases.
 
 | target | specification | revision 1.1, run `r9` | release 1.0, run `r7` | from | state |
 |---|---|---|---|---|---|
@@ -91,9 +65,11 @@ and the worst paths at SS and FF in `runs/signoff_r9_worst_paths.txt`; those of 
 ## RTL freeze
 
 The RTL was frozen at commit 95dd27e. Since then an RTL change needs a
-reason from a report, a review finding or a failing test, and revision 1.1
-changed the sequencer, the co-phasing unit and the scorer for the three
-failing tests above (commits 4e8c729, d82db73, 5689a4f, becad48). Its
+reason from a report, a review finding or a failing test. Revision 1.1
+changed the sequencer, the co-phasing unit and the scorer for three failing
+tests (commits 4e8c729, d82db73, 5689a4f, becad48, `runs/r8.rst`), and
+revision 1.2 the sequencer and the top level for the four-state reset check
+(commit ed2233c). Its
 synthesis (ORFS, ASAP7 LVT at SS) gives these cells by unit, each with
 everything below it (`flow/synth/cell_report.py` on the netlist of run
 `r8`; the figures at the freeze, commit 95dd27e, beside them):
@@ -127,7 +103,7 @@ derived H = 159.30 um, one row pair more.
 
 Closed: the specification, interface and design review; the bit-exact
 reference model and its cases; the RTL, frozen at 95dd27e and changed since
-only for the three failing tests of revision 1.1; the self-checking
+only for the failing tests of revisions 1.1 and 1.2; the self-checking
 testbench with its eight runs, coverage and mutants in sign-off and in CI;
 the four-state reset check; the functional and shift constraints; the whole
 flow from synthesis to GDS at full size from an empty build folder, with
@@ -139,42 +115,17 @@ revision 1.1 (run `r9`); every own check of
 committed and compared by sign-off;
 the Vt and leakage report; the integration notes; CI within 20 minutes.
 
-Closed by revision 1.1 (runs `r8` and `r9`), each with the test or check
-that fails before its repair:
-
-* the done request and its error flag under `rst_n` (4e8c729, test
-  `test=cdc` of 00bdda2): no count is lost once the last word is taken,
-  and STATUS, IRQ_STATUS.ERROR and `apb_irq` follow the flag of every
-  counted report;
-* the weight of the layer not searched in the wideband amplitude sweep,
-  512 L (d82db73, case `low_snr`);
-* L2 rounded to seven significant bits, to nearest (5689a4f, becad48, case
-  `log_round`), the scorer still 14 stages deep;
-* the hand-off views from the leakage ECO database, with `[[rebuilt]]` in
-  its configuration (cd6cfb4, run `signoff_r8_eco`);
-* the outline frozen in the flow and held by the floorplan check
-  (a0d5f4c, ed5bdf9, `runs/outline_frozen.rst`);
-* setup at SS after the clock stage, -0.4 ps on the first final database
-  of run `r8`, by the setup repair of the hold stage (2eeccac,
-  `runs/r8.rst`);
-* the documents, with ten places where a reader had to guess given exactly
-  (449d7bb);
-* slew at TT and FF, which sign-off failed on run `r8` (46 pins over
-  0.32 ns at TT, 95 at FF): the ECO stage splits every net of more than 32
-  loads with a load over 272 ps at SS or FF under buffers at the centres
-  of its load groups (8db5833); on run `r9` no pin is over the limit at
-  any corner (`runs/r9.rst`).
+The repairs of revision 1.1 and their tests are listed in `runs/r8.rst`
+(Repairs of revision 1.1), the runs that laid it out in `runs/r8.rst` and
+`runs/r9.rst`.
 
 Open:
 
 * Size: 105,886 cells synthesized, within the plan of 104,000 that the
   sign-off size check allows 1.5 times, and about twice the requirements'
   estimate of 50,000.
-* No reset clears the done request and its flag, so in a four-state
-  simulation they stay unknown from power-up and the first report waits
-  at its end (read from the RTL, not simulated); the integration notes ask
-  the top's four-state simulation to deposit 0 on both. The block's own
-  four-state check runs no report and cannot show it.
+* Revision 1.2's layout and sign-off (run `r10`, from a clean checkout
+  with `make signoff`) are in progress.
 * Known weaknesses: at high SNR the subband noise in the scorer falls to a
   few units and rounds coarsely (specification, Scorer); four surviving
   mutants cannot be seen at the ports (reasons in `doc/verification.rst`,
@@ -191,14 +142,6 @@ Open:
   corner, so a change of extraction can move them; the clock stage does
   not guard setup, and the hold stage now repairs what it leaves; the
   clock check reads the rising edge alone, which every register uses.
-* Revision 1.1's layout is not one `make signoff` from a clean checkout:
-  run `r8` ran at commit a0d5f4c and was brought forward to the revision's
-  later commits, whose changes touch no stage input, and restarted from
-  the hold stage after its setup repair (`runs/r8.rst`); run `r9` took
-  that layout from the ECO stage on at commit 8db5833 (`runs/r9.rst`).
-  The content stamps made those restarts, so a clean run at the present
-  commit is expected to give the same databases, but none was made.
-
 The synthesis front end (yosys-slang) drops clocked writes through a
 part-select with a variable base; the RTL avoids that form.
 
