@@ -137,6 +137,7 @@ module nyala_pmi_tb;
   logic         e_rpt_ready;
   logic         e_rpt_last;
   logic [63:0]  e_rpt_data;
+  longint       e_clk_ps;
   logic         e_prst;
   logic         e_pready;
   logic         e_pslverr;
@@ -188,6 +189,8 @@ module nyala_pmi_tb;
   int           load_end_slot;
   int           latency_errors;
   int           latency_checks;
+  longint       last_word_ps;
+  longint       presetn_rise_ps;
 
   function automatic int unsigned rnd();
     rng = rng ^ (rng << 13);
@@ -198,6 +201,14 @@ module nyala_pmi_tb;
 
   function automatic int rnd_range(input int low, input int high);
     return low + int'(rnd() % unsigned'(high - low + 1));
+  endfunction
+
+  // $realtime goes through a variable, because Verilator truncates it to whole ns when it is
+  // scaled inside the cast
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic void check(input string name, input bit ok, input string detail);
@@ -364,7 +375,11 @@ module nyala_pmi_tb;
     e_rpt_ready <= rpt_tready;
     e_rpt_last <= rpt_tlast;
     e_rpt_data <= rpt_tdata;
+    e_clk_ps <= now_ps();
   end
+
+  always @(posedge presetn)
+    presetn_rise_ps = now_ps();
 
   always @(posedge pclk) begin
     e_prst <= presetn;
@@ -478,6 +493,7 @@ module nyala_pmi_tb;
       if (last) begin
         tlast_total++;
         tlast_cyc.push_back(cyc);
+        last_word_ps = e_clk_ps;
       end
     end
   endtask
@@ -1433,6 +1449,94 @@ module nyala_pmi_tb;
     end
   endtask
 
+  // One report with its last word held while presetn is low for length pclk cycles. One pclk half
+  // cycle inside the reset is stretched so that presetn rises phase_ps after a clk edge, and the word
+  // is released to be taken at clk edge target from the rise, where edge 0 is the last one before
+  // the rise. The offset returned is measured from the rise and the edge that took the word.
+  task automatic presetn_trial(input int slot, input int rep, input int target, input int phase_ps,
+                               input int length, output int offset, output bit aimed,
+                               output logic [31:0] count, output logic [31:0] status,
+                               output logic [31:0] irq, inout int refused);
+    longint clk_ps;
+    longint period_ps;
+    longint half_ps;
+    longint rise_ps;
+    longint edge_ps;
+    longint stretch_ps;
+    longint delta_ps;
+    real saved_half;
+    int start;
+    int sent;
+    program_case(slot, refused);
+    write_ok(CTRL, 32'h1, refused);
+
+    // every word but the last, then the stream is held
+    rpt_budget = 2 + subbands[slot];
+    push_report(slot, rep);
+    feed_hold = 1'b0;
+    start = cyc;
+    while (!(rpt_budget == 0 && e_rpt_valid === 1'b1)) begin
+      @(posedge clk);
+      if (cyc - start > 30000) begin
+        fault($sformatf("timeout: last word of %s/%0d not offered", case_name[slot], rep));
+        finish_run();
+      end
+    end
+    feed_hold = 1'b1;
+    rpt_hold = 1'b1;
+    rpt_budget = -1;
+    sent = tlast_total;
+
+    // edge times of both clocks
+    @(posedge clk);
+    clk_ps = now_ps();
+    @(posedge clk);
+    period_ps = now_ps() - clk_ps;
+    @(posedge pclk);
+    half_ps = now_ps();
+    @(negedge pclk);
+    half_ps = now_ps() - half_ps;
+    saved_half = pclk_half;
+
+    // pclk_half is changed 100 ps after an edge, once the running half cycle has read it
+    fork
+      apb_reset(length);
+      begin
+        wait (presetn === 1'b0);
+        rise_ps = now_ps() + 2 * length * half_ps;
+        edge_ps = rise_ps - 1 - (rise_ps - 1 - clk_ps) % period_ps;
+        stretch_ps = ((phase_ps - (rise_ps - edge_ps)) % period_ps + period_ps) % period_ps;
+        rise_ps += stretch_ps;
+        edge_ps = rise_ps - 1 - (rise_ps - 1 - clk_ps) % period_ps;
+        #0.1;
+        pclk_half = real'(half_ps + stretch_ps) / 1000.0;
+        @(posedge pclk);
+        #0.1;
+        pclk_half = saved_half;
+        delta_ps = edge_ps + (target - 1) * period_ps + 100 - now_ps();
+        if (delta_ps <= 0)
+          fault($sformatf("presetn trial: edge %0d from the rise already passed", target));
+        else
+          #(real'(delta_ps) / 1000.0);
+        rpt_hold = 1'b0;
+      end
+    join
+    wait_clk(8);
+    settle();
+    if (tlast_total == sent)
+      fault($sformatf("presetn trial: last word of %s/%0d not taken", case_name[slot], rep));
+
+    delta_ps = last_word_ps - presetn_rise_ps;
+    if (delta_ps > 0)
+      offset = int'((delta_ps + period_ps - 1) / period_ps);
+    else
+      offset = int'(delta_ps / period_ps);
+    aimed = delta_ps != 0 && presetn_rise_ps == rise_ps && presetn_rise_ps - edge_ps == phase_ps && offset == target;
+    read_reg(REPORT_COUNT, count);
+    read_reg(STATUS, status);
+    read_reg(IRQ_STATUS, irq);
+  endtask
+
   // resets of minimum length in each cycle of the snapshot and done handshakes
   task automatic test_cdc();
     logic [31:0] data;
@@ -1453,6 +1557,14 @@ module nyala_pmi_tb;
     int taken_tries [DONE_LAST_K - DONE_FIRST_K + 1];
     int lost [DONE_LAST_K - DONE_FIRST_K + 1];
     real run_pclk_half;
+    int rise_trials;
+    int rise_missed;
+    int rise_miscounted;
+    int rise_flags_off;
+    int rise_flag_counted;
+    int rise_tries [13];
+    int rise_counted [13];
+    int clk_period_ps;
     refused = 0;
     total = 0;
     hung = 0;
@@ -1609,6 +1721,83 @@ module nyala_pmi_tb;
     check("presetn and both resets in each cycle of the done handshake", miscounted == 0,
           $sformatf("20 trials, %0d miscounted", miscounted));
 
+    // presetn against the last word of a report, taken from edge -6 to +6 of the rise; the edges
+    // around the boundary get the rise at four phases of clk, the others at one random phase
+    rise_trials = 0;
+    rise_missed = 0;
+    rise_miscounted = 0;
+    rise_flags_off = 0;
+    rise_flag_counted = 0;
+    foreach (rise_tries[i]) begin
+      rise_tries[i] = 0;
+      rise_counted[i] = 0;
+    end
+    clk_period_ps = int'(2000.0 * clk_half);
+    for (int target = -6; target <= 6; target++) begin
+      int phases;
+      phases = target >= -1 && target <= 3 ? 4 : 1;
+      for (int i = 0; i < phases; i++) begin
+        int slot;
+        int rep;
+        int phase_ps;
+        int edge_offset;
+        bit aimed;
+        bit flag;
+        bit counted_now;
+        bit count_ok;
+        bit flags_ok;
+        logic [31:0] count;
+        logic [31:0] status;
+        logic [31:0] irq;
+        slot = rise_trials % 2;
+        rep = slot == 1 ? 1 : rise_trials % rep_count[0];
+        flag = expected_word(slot, rep, 0) >> 34;
+        if (phases == 1)
+          phase_ps = rnd_range(1, clk_period_ps - 1);
+        else if (i == 0)
+          phase_ps = 1;
+        else if (i == 3)
+          phase_ps = clk_period_ps - 1;
+        else
+          phase_ps = rnd_range(2 + (i - 1) * clk_period_ps / 2, i * clk_period_ps / 2 - 2);
+        presetn_trial(slot, rep, target, phase_ps, 4 + rise_trials % 3, edge_offset, aimed, count, status, irq,
+                      refused);
+        rise_trials++;
+        total++;
+        counted_now = count == 32'd1;
+        if (edge_offset <= 0)
+          count_ok = count == 32'd0;
+        else if (edge_offset == 1)
+          count_ok = count <= 32'd1;
+        else
+          count_ok = counted_now;
+        if (counted_now)
+          flags_ok = status == 32'(flag) && irq == {30'd0, flag, 1'b1};
+        else
+          flags_ok = status == 32'd0 && irq == 32'd0;
+        rise_missed += int'(!aimed);
+        rise_miscounted += int'(!count_ok);
+        rise_flags_off += int'(!flags_ok);
+        rise_flag_counted += int'(counted_now && flag);
+        if (edge_offset >= -6 && edge_offset <= 6) begin
+          rise_tries[edge_offset + 6]++;
+          rise_counted[edge_offset + 6] += int'(counted_now);
+        end
+        if (!aimed || !count_ok || !flags_ok)
+          $display("FAIL presetn %0d pclk cycles, rise %0d ps after a clk edge, last word of %s/%0d (flag %b) at edge %0d (aimed at %0d): REPORT_COUNT %0d, STATUS %h, IRQ_STATUS %h",
+                   4 + (rise_trials - 1) % 3, phase_ps, case_name[slot], rep, flag, edge_offset, target, count,
+                   status, irq);
+      end
+    end
+    for (int i = 0; i < 13; i++)
+      $display("presetn rise to last word at edge %0d: %0d of %0d counted", i - 6, rise_counted[i], rise_tries[i]);
+    check("presetn against the last word: count and flags", rise_missed == 0 && rise_miscounted == 0
+          && rise_flags_off == 0 && rise_flag_counted > 0,
+          $sformatf("%0d trials at edges -6 to 6, %0d off their edge, %0d miscounted, %0d with STATUS or IRQ_STATUS off, %0d counted with the error flag",
+                    rise_trials, rise_missed, rise_miscounted, rise_flags_off, rise_flag_counted));
+    program_case(0, refused);
+    write_ok(CTRL, 32'h1, refused);
+
     // afterwards a full report still matches
     push_report(0, 5);
     feed_hold = 1'b0;
@@ -1672,6 +1861,8 @@ module nyala_pmi_tb;
     load_end_slot = 0;
     latency_errors = 0;
     latency_checks = 0;
+    last_word_ps = 0;
+    presetn_rise_ps = 0;
     e_rst = 1'b0;
     e_ce_valid = 1'b0;
     e_ce_ready = 1'b0;
@@ -1679,6 +1870,7 @@ module nyala_pmi_tb;
     e_rpt_ready = 1'b0;
     e_rpt_last = 1'b0;
     e_rpt_data = '0;
+    e_clk_ps = 0;
     e_prst = 1'b0;
     e_pready = 1'b0;
     e_pslverr = 1'b0;
