@@ -37,7 +37,10 @@ run                    what it checks
                        sampled low at each ``clk`` edge from 3 before to 16 after the one
                        that takes a report's last word, at five phases against ``pclk``,
                        with reports that carry the error flag; ``presetn`` and both resets
-                       across the done handshake
+                       across the done handshake; ``presetn`` low for 4 to 6 ``pclk``
+                       cycles with a report's last word taken at each ``clk`` edge from 6
+                       before to 6 after its rise, at several phases of the rise within
+                       a ``clk`` cycle, with and without the error flag
 =====================  ===================================================================
 
 The sustained workload takes 46,695 cycles a report (limit 48,000). The
@@ -53,7 +56,14 @@ after the report, if the report is not 8 words, or if a register reads
 other than 1, 0 and 1. It fails as intended with ``rst_n`` left off, with
 unknown inputs, and on the sequencer before the done request and its flag
 were cleared by ``presetn`` (``REPORT_COUNT`` read 0x24a2 and
-``IRQ_STATUS`` unknown).
+``IRQ_STATUS`` unknown). ``tests/fourstate/gates.sh`` runs the same
+simulation on the RTL mapped to Yosys's generic gates, with every flop a
+plain one behind its enable and reset logic, so that an unknown select,
+enable or reset is not resolved as an RTL ``if`` resolves it. It takes
+about eleven minutes and runs among the checks of ``make signoff``. On the
+previous sequencer it failed with ``ce_tready`` unknown in 478 samples after
+the report and the same register values as above; on the present RTL it
+passes.
 
 Cases
 -----
@@ -189,6 +199,11 @@ or without the exponent carry at any one of its five places. With
 count was lost at every ``k`` of 0 or less (200 of 200, where the
 encoder, reset with the stream, does not take the word) and at no ``k``
 of 1 or more (1,000 tries at each ``k`` from 1 to 5, 200 from 6 to 16).
+The ``presetn`` sweep of ``test=cdc`` fails on a sequencer whose done
+request is not held low while ``presetn`` is low (10 of 28 trials
+miscounted, at edges -3 to 0 of the rise, 5 with the flag lost); on the
+present RTL the first edge after the rise was counted in 4 of 4 trials, so
+the sweep never reaches the case in which it is not.
 
 After the L2 change ``noise_high`` no longer reached the ``G22`` carry of
 the first survivor above, and a sign-off run left it standing;

@@ -38,6 +38,7 @@ check_bad() {
 
 check fourstate tests/fourstate/run.sh
 check_bad fourstate_bad env FOURSTATE_BUILD=build/checks/fourstate_bad tests/fourstate/run.sh +rst_cycles=0
+check fourstate_gates env FOURSTATE_BUILD=build/checks/fourstate_gates tests/fourstate/gates.sh
 
 check scan_shift make PNR_DIR=$pnr scan_shift
 check scan_shift_bad make PNR_DIR=$pnr scan_shift_bad
