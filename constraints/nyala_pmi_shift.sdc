@@ -63,6 +63,10 @@ set_output_delay {*}$apb_clock -min 0 $apb_out
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 1000
 # as above, for the return direction
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 1000
+# presetn also enters a clk synchronizer, and the 3000 ps that shift allows
+# outside the block would leave none of that bound; the crossing keeps 1000 ps
+# inside the block
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk] 4000
 # the tester clocks are unrelated, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # same for the return direction

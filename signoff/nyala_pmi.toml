@@ -46,3 +46,8 @@ reason = "the report's error flag, written only at the clk edge that raises the 
 scheme = "qualified"
 from = ["u_apb_regs.snap_data"]
 reason = "the configuration holding register, written from the live registers only in the pclk cycle in which the synchronized snapshot request is high and the acknowledge still low (and by presetn), and sampled by the core only after that acknowledge has crossed, within four clk cycles of the copy and so before the next pclk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "u_prst_sync.q"]
+reason = "presetn and the APB domain's synchronized reset, each into a two-flop synchronizer on clk (u_presetn_core_sync, u_prst_core_sync) that clears the core's done request and its error flag"
