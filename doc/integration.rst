@@ -24,7 +24,7 @@ with the ones just built (the abstract exactly, Liberty figures within 1%
 or 0.5 ps). The sign-off of the final database makes no such comparison,
 since none of its views is built. The layout, netlist, parasitics and
 constraints are rebuilt and never committed. The committed abstract and
-models are those of the leakage ECO database of run ``r9``.
+models are those of the leakage ECO database of run ``r10``.
 
 =============  ===============================================  ========================================================
 view           file                                             contents
@@ -186,7 +186,11 @@ is the one input without a register beside its pin, and an input delay of
 the modem, so the top's wiring and any registers between the block and the
 encoder must fit in the 500 ps that the block leaves outside, in both
 directions. ``scan_en`` is held at 0 in the functional mode and at 1 in scan
-shift, and the timing models cover the functional mode only.
+shift, and the timing models cover the functional mode only. Crossings
+between the clocks are bounded at 1000 ps inside the block in both modes.
+``presetn`` also enters a synchronizer on ``clk``, so in scan shift its
+bound from ``pclk`` is 4000 ps, the 3000 ps allowed outside the block and
+1000 ps inside.
 
 Power grid
 ----------
@@ -226,29 +230,30 @@ to the chip's budget. The SRAMs are counted at 4 mW for each 256x128 and
 1 mW for the 256x32, figures set by the specification rather than taken
 from a memory model.
 
-The figures below are from the whole sign-off runs of run ``r9``
-(revision 1.1): ``signoff_r9`` on the final database and
-``signoff_r9_eco`` on the leakage ECO database, the one to hand off. Clock
+The figures below are from the whole sign-off runs of run ``r10``
+(revision 1.2): ``signoff_r10`` on the final database and
+``signoff_r10_eco`` on the leakage ECO database, the one to hand off. Clock
 figures come from the project's clock check (``tests/clock/check_all.sh``)
-on the parasitics of ``signoff_r9``, in the functional mode; the leakage
-ECO keeps every clock tree cell. Run ``r6`` (release 1.0) is beside it.
+on the parasitics of the first sign-off run of the final database of run
+``r10``, in the functional mode; the leakage ECO keeps every clock tree
+cell. Run ``r6`` (release 1.0) is beside it.
 
 =====================================  ======  ==========================  ==========================
-figure                                 limit   run ``r9``                  run ``r6``
+figure                                 limit   run ``r10``                 run ``r6``
 =====================================  ======  ==========================  ==========================
-power at TT on the sustained workload  none    53.6 mW (53.3 after ECO)    53.5 mW (53.2 after ECO)
-static IR drop on ``VDD``              3%      0.85% (0.84% after ECO)     1.22%
-static IR drop on ``VSS``              3%      1.93%                       1.93%
-``clk`` insertion delay at SS          450 ps  302.8 to 392.7 ps           334.5 to 424.3 ps
-``clk`` skew at SS                     100 ps  89.9 ps                     89.8 ps
-``clk`` insertion and skew at TT       450 ps  236.3 to 307.1 ps, 70.8 ps  255.8 to 329.2 ps, 73.5 ps
-``clk`` insertion and skew at FF       450 ps  195.2 to 259.8 ps, 64.6 ps  210.8 to 276.3 ps, 65.5 ps
-``pclk`` insertion delay at SS         450 ps  155.8 to 201.5 ps           153.8 to 193.4 ps
-``pclk`` skew at SS                    100 ps  45.7 ps                     39.7 ps
+power at TT on the sustained workload  none    53.2 mW (53.0 after ECO)    53.5 mW (53.2 after ECO)
+static IR drop on ``VDD``              3%      1.03%                       1.22%
+static IR drop on ``VSS``              3%      1.92% (1.91% after ECO)     1.93%
+``clk`` insertion delay at SS          450 ps  316.4 to 406.4 ps           334.5 to 424.3 ps
+``clk`` skew at SS                     100 ps  90.0 ps                     89.8 ps
+``clk`` insertion and skew at TT       450 ps  236.6 to 308.5 ps, 71.8 ps  255.8 to 329.2 ps, 73.5 ps
+``clk`` insertion and skew at FF       450 ps  191.2 to 253.6 ps, 62.4 ps  210.8 to 276.3 ps, 65.5 ps
+``pclk`` insertion delay at SS         450 ps  159.5 to 205.9 ps           153.8 to 193.4 ps
+``pclk`` skew at SS                    100 ps  46.4 ps                     39.7 ps
 =====================================  ======  ==========================  ==========================
 
-In the shift mode ``clk`` reaches 302.8 to 392.7 ps and 89.8 ps of skew
-at SS in run ``r9``. Skew here is the latest register arrival with the late
+In the shift mode ``clk`` reaches 316.4 to 402.8 ps and 86.4 ps of skew
+at SS in run ``r10``. Skew here is the latest register arrival with the late
 derate (1.05) less the earliest with the early derate (0.95), as
 ``report_clock_latency`` gives it; without the derates the ``clk`` spread
 at SS is smaller by about 40 ps.
@@ -256,7 +261,7 @@ at SS is smaller by about 40 ps.
 Both runs' power figures rest on the typical-only SRAM views and on the
 SRAM powers that the specification sets, so they are estimates. Sign-off's
 own clock checks, port skew at the port registers and clock slew at TT,
-pass on both databases of runs ``r6`` and ``r9``, and so do the specification's
+pass on both databases of runs ``r6`` and ``r10``, and so do the specification's
 ``clk`` and ``pclk`` limits above. An integrator should still budget the
 ``clk`` latency from the block's timing views, which give it at each
 port.
@@ -267,8 +272,8 @@ Scan
 The block has full scan with 32 chains of at most 500 flops, stitched by
 placement. Chains 0 to 30 hold only ``clk`` flops and chain 31 only
 ``pclk`` flops, so no chain changes clock and none has a lockup latch. On
-the placed database of commit 020777e chains 0 to 30 hold 286 or 287 flops
-each and chain 31 holds 169.
+the databases of run ``r10`` chains 0 to 30 hold 286 or 287 flops each
+and chain 31 holds 169.
 
 In scan shift the tester drives ``scan_en`` high and both clocks at 10 ns,
 and every clock gate passes its clock through its test enable. The kit's

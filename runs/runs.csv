@@ -65,3 +65,8 @@ signoff_r9,d9c4d8c,whole sign-off run of 10_final of run r9 (SIGNOFF PASS; 28 pa
 signoff_r9_eco,d9c4d8c,whole sign-off run of 11_leakage_eco of run r9 (SIGNOFF PASS; 30 passed incl. rebuilt),+0.0048,0.000,+0.0032 FF,0,0 router; 0 judged DRC,14747.0
 release_r9,09ac7de,signoff run --release of 10_final of run r9 (SIGNOFF PASS; 29 passed; record compared),+0.0038,0.000,+0.0025 SS,0,0 router; 0 judged DRC,14747.0
 release_r9_eco,09ac7de,signoff run --release of 11_leakage_eco of run r9 (SIGNOFF PASS; 31 passed; record compared),+0.0048,0.000,+0.0032 FF,0,0 router; 0 judged DRC,14747.0
+r10,ed2233c (make signoff in a clean clone; sign-off read 83690d1),"synthesis to 11_leakage_eco of revision 1.2: 105,118 cells synthesized; ECO stage split 2 nets under 8 buffers; hold stage 19 swaps for hold, none for setup",+0.004 extracted,0.000,+0.002 FF,0,0 router,14658.0
+signoff_r10a,83690d1,"first whole sign-off run of 10_final of run r10, from make signoff (SIGNOFF FAIL: crossings, two new reset crossings unlisted; slack, setup in shift -2.305 ns at SS on presetn into u_presetn_core_sync; 26 passed)",-2.3046 shift,0.000,+0.0014 FF,0,0 router; 0 judged DRC,14658.0
+signoff_r10a_eco,83690d1,"first whole sign-off run of 11_leakage_eco of run r10, from make signoff (SIGNOFF FAIL: crossings and slack as signoff_r10a; 28 passed incl. rebuilt)",-2.3043 shift,0.000,+0.0024 FF,0,0 router; 0 judged DRC,14658.0
+signoff_r10,c5c3cc6,whole sign-off run of 10_final of run r10 (SIGNOFF PASS; 28 passed),+0.0043,0.000,+0.0014 FF,0,0 router; 0 judged DRC,14658.0
+signoff_r10_eco,c5c3cc6,whole sign-off run of 11_leakage_eco of run r10 (SIGNOFF PASS; 30 passed incl. rebuilt),+0.0044,0.000,+0.0024 FF,0,0 router; 0 judged DRC,14658.0

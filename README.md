@@ -14,53 +14,54 @@ AXI4-Stream. It is one flat ASAP7 block with six SRAM macros, closed at
 The L-shaped outline leaves the north-east notch to the channel estimator.
 The channel SRAMs and the projection SRAM stand on the south edge of the
 west part, the power SRAM in the south-east corner. The picture shows the
-signal layers M2 to M7 of the final database of run `r9` (revision 1.1),
+signal layers M2 to M7 of the final database of run `r10` (revision 1.2),
 with the grid's M7 straps among them (`make routed_image`).
 
 ## Targets and results
 
-* **Revision 1.1 is signed off**: `SIGNOFF PASS` on the final database
-  (run `signoff_r9`, 28 checks passed) and on the leakage ECO database
-  that is handed off (run `signoff_r9_eco`, 30 checks passed, `rebuilt`
-  among them), both with `--record` at commit d9c4d8c, 14 of 14 own
-  checks, and `SIGNOFF PASS` from `signoff run --release` on both at
-  commit 09ac7de (runs `release_r9` and `release_r9_eco`).
-* Revision 1.2 (commit ed2233c) clears the done request and its error
-  flag with `presetn`, so the block simulates in four states from
-  power-up. Its layout, run `r10`, is in progress; the table gives
-  revision 1.1's figures until it is signed off.
-* Release 1.0 is commit 2f9d157, signed off by runs `r6` and `r7`
-  (`runs/r7.rst`), with `signoff run --release` on both databases.
+Revision 1.2 (RTL of commit ed2233c), run `r10`, against the last signed-off
+revision, 1.1 (run `r9`):
 
-| target | specification | revision 1.1, run `r9` | release 1.0, run `r7` | from | state |
+| target | specification | revision 1.2, run `r10` | revision 1.1, run `r9` | from | state |
 |---|---|---|---|---|---|
-| function | bit-exact with the model | every report of the 22 generated cases bit-exact, 8 bench runs | every report of the 19 cases then generated | sign-off `bench` | met |
+| function | bit-exact with the model | every report of the 22 generated cases bit-exact, 8 bench runs | the same | sign-off `bench` | met |
 | gate-level simulation | bench passes on both netlists from random starts | passes | passes | sign-off `gatesim` | met |
+| four-state start | every output known after both resets from all-unknown | a whole report with no unknown output, on the RTL and on generic gates; `REPORT_COUNT` 1 | the first report's end never resolved | own checks `fourstate`, `fourstate_gates` | met |
 | sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | 46,695 | sign-off goal | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.5%; 28 of 30, 18 of 20 | 99.8% and 99.5%; 28 of 30, 18 of 20 | sign-off `coverage`, `mutants` | met |
-| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 105,886 cells synthesized | 104,528 | sign-off `size` | met against the plan, twice the estimate |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.5%; 28 of 30, 18 of 20 | the same | sign-off `coverage`, `mutants` | met |
+| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 105,118 cells synthesized | 105,886 | sign-off `size` | met against the plan, twice the estimate |
 | outline | die 50,924 to 50,926 um2, frozen | 318.60 x 159.84 um (50,925 um2 bounding box) | the same | sign-off goals, floorplan check | met |
-| core clock, setup | 1.0 GHz at SS | +3.8 ps on the final database, +4.8 ps after the leakage ECO | +8.8 and +9.3 ps | sign-off `slack` | met |
-| hold at SS, TT and FF | met | +2.5 ps at SS, +4.5 at TT, +3.0 at FF on the final database; +8.0, +4.5 and +3.2 ps after the leakage ECO | worst +2.1 and +2.5 ps | sign-off `slack` | met |
-| electrical | no slew, capacitance or fanout miss | none; worst slew 0.3177 ns at SS (a clock gate's enable), 0.237 ns at TT, 0.243 ns at FF (run `r8`: 46 pins over 0.32 ns at TT, 95 at FF) | none | sign-off `electrical` | met |
-| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | 19.6 ps at SS; 54.7 ps at TT | 16.4 ps; 52.8 ps | sign-off `clocks` | met |
-| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 302.8 to 392.7 ps, skew 89.9 ps (functional mode); shift mode 302.8 to 392.7 ps, 89.8 ps; at TT and FF at most 307.1 ps and 70.8 ps; `pclk` at most 201.5 ps and 45.7 ps | `clk` at SS 334.5 to 424.3 ps, skew 89.8 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
-| starting utilization | 52% over the L | 52.3% at the floorplan, at the frozen outline; 55.2% placed; floorplan check passes | 51.9% | `tests/floorplan` | met |
-| SLVT share | at most 28% of cells | 4.7% | 4.6% | `tests/vt/check_vt.tcl` | met |
-| RVT share after the leakage ECO | at least 35% | 35.0% (39,889 cells swapped in place), standard-cell leakage at TT 177.7 to 138.5 uW | 35.0%, 177.1 to 138.5 uW | `make leakage_report`, `make check_vt_eco` | met |
-| static IR drop | at most 3% per rail | VDD 0.85%, VSS 1.93% (0.84% and 1.92% after the leakage ECO) | VDD 1.22%, VSS 1.93% | sign-off `ir` | met |
-| power | none | 53.6 mW at TT on the workload (53.3 mW after the leakage ECO; SRAM power from the locked macro figures, an estimate) | 53.5 and 53.2 mW | sign-off `power` | recorded |
-| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final and of the leakage ECO netlist | the final netlist | own checks | met |
+| core clock, setup | 1.0 GHz at SS | +4.3 ps on the final database, +4.4 ps after the leakage ECO | +3.8 and +4.8 ps | sign-off `slack` | met |
+| hold at SS, TT and FF | met | +7.2 ps at SS, +5.2 at TT, +1.4 at FF on the final database; +13.1, +8.4 and +2.4 ps after the leakage ECO | worst +2.5 and +3.2 ps | sign-off `slack` | met |
+| electrical | no slew, capacitance or fanout miss | none; worst slew 0.280 ns at SS, 0.254 ns at TT, 0.265 ns at FF | none; 0.318, 0.237, 0.243 ns | sign-off `electrical` | met |
+| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | 15.6 ps at SS; 51.8 ps at TT | 19.6 ps; 54.7 ps | sign-off `clocks` | met |
+| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 316.4 to 406.4 ps, skew 90.0 ps (functional mode); shift mode 316.4 to 402.8 ps, 86.4 ps; at TT and FF at most 308.5 ps and 71.8 ps; `pclk` at most 205.9 ps and 46.4 ps | `clk` at SS 302.8 to 392.7 ps, skew 89.9 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
+| starting utilization | 52% over the L | 52.1% at the floorplan, at the frozen outline; 54.9% placed; floorplan check passes | 52.3% | `tests/floorplan` | met |
+| SLVT share | at most 28% of cells | 3.2% | 4.7% | `tests/vt/check_vt.tcl` | met |
+| RVT share after the leakage ECO | at least 35% | 35.0% (39,532 cells swapped in place), standard-cell leakage at TT 161.3 to 122.5 uW | 35.0%, 177.7 to 138.5 uW | `make leakage_report`, `make check_vt_eco` | met |
+| static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.92% (1.03% and 1.91% after the leakage ECO) | VDD 0.85%, VSS 1.93% | sign-off `ir` | met |
+| power | none | 53.2 mW at TT on the workload (53.0 mW after the leakage ECO; SRAM power from the locked macro figures, an estimate) | 53.6 and 53.3 mW | sign-off `power` | recorded |
+| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final and of the leakage ECO netlist | the same | own checks | met |
+| crossings | every crossing listed and built as its scheme | every crossing, the two new reset crossings into `clk` among them | every crossing | sign-off `crossings` | met |
 | routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | the same | sign-off `routing`, `lvs` | met |
 | DRC | clean | no judged marker | the same | sign-off `drc` | met |
 | RTL against netlist | registers paired and equal | 7 of 7 items pass | 7 of 7 | sign-off `rtl` | met |
-| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models of the leakage ECO database equal (ECO configuration) | those of the final database equal | sign-off `rebuilt` | met |
+| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models of the leakage ECO database equal (commit 83690d1) | equal | sign-off `rebuilt` | met |
 
-The figures line of each run is in `runs/signoff.csv` (`--record`, runs
-`signoff_r9` and `signoff_r9_eco`), the record of run `r9` and its
-sign-off runs in `runs/r9.rst` (run `r8`, from synthesis, in `runs/r8.rst`),
-and the worst paths at SS and FF in `runs/signoff_r9_worst_paths.txt`; those of release
-1.0 are in `runs/r7.rst` and `runs/signoff_r7_worst_paths.txt`.
+* **Revision 1.2 is signed off**: `SIGNOFF PASS` on the final database
+  (run `signoff_r10`, 28 checks passed) and on the leakage ECO database
+  that is handed off (run `signoff_r10_eco`, 30 checks passed, `rebuilt`
+  among them), both with `--record` at commit c5c3cc6, and 15 of 15 own
+  checks. The layout was made by `make signoff` alone in a clean checkout
+  (`runs/r10.rst`); its first sign-off runs failed on two unlisted
+  crossings and on a shift-mode bound, which commit c5c3cc6 mended in the
+  sign-off configuration and the shift constraints, with no change to the
+  layout.
+* The figures line of each run is in `runs/signoff.csv`, the record of run
+  `r10` and its sign-off runs in `runs/r10.rst`, and the worst paths at SS
+  and FF in `runs/signoff_r10_worst_paths.txt`. Revision 1.1's are in
+  `runs/r9.rst` and `runs/r8.rst`, release 1.0's (commit 2f9d157) in
+  `runs/r7.rst`.
 
 ## RTL freeze
 
@@ -69,33 +70,33 @@ reason from a report, a review finding or a failing test. Revision 1.1
 changed the sequencer, the co-phasing unit and the scorer for three failing
 tests (commits 4e8c729, d82db73, 5689a4f, becad48, `runs/r8.rst`), and
 revision 1.2 the sequencer and the top level for the four-state reset check
-(commit ed2233c). Its
-synthesis (ORFS, ASAP7 LVT at SS) gives these cells by unit, each with
-everything below it (`flow/synth/cell_report.py` on the netlist of run
-`r8`; the figures at the freeze, commit 95dd27e, beside them):
+(commit ed2233c, `runs/r10.rst`). Its synthesis (ORFS, ASAP7 LVT at SS)
+gives these cells by unit, each with everything below it
+(`flow/synth/cell_report.py` on the netlist of run `r10`; the figures at
+the freeze, commit 95dd27e, beside them):
 
 | unit | cells | flops | cells at 95dd27e |
 |---|---|---|---|
 | `u_cophase` without the scorer | 35,177 | 3,661 | 34,051 |
-| `u_cophase.u_scorer` | 39,956 | 1,935 | 39,187 |
-| `g_lane[0..3].u_lane` (four) | 15,856 | 1,076 | 15,720 |
+| `u_cophase.u_scorer` | 39,881 | 1,935 | 39,187 |
+| `g_lane[0..3].u_lane` (four) | 15,284 | 1,076 | 15,720 |
 | `g_lane[0..3].u_feed` (four) | 3,171 | 592 | 3,172 |
-| `u_power_acc` | 2,830 | 173 | 2,971 |
+| `u_power_acc` | 2,751 | 173 | 2,971 |
 | `u_beam_select` | 2,408 | 322 | 2,408 |
 | `u_decision` | 1,561 | 171 | 1,449 |
-| `u_proj_store` | 1,406 | 175 | 1,426 |
+| `u_proj_store` | 1,329 | 175 | 1,426 |
 | `u_ce_ingest` | 940 | 428 | 940 |
-| `u_coeff_gen` | 786 | 151 | 786 |
+| `u_coeff_gen` | 809 | 151 | 786 |
 | `u_apb_regs` | 657 | 163 | 657 |
 | `u_report_tx` | 431 | 133 | 431 |
-| `u_sequencer` | 281 | 65 | 314 |
-| top level | 426 | 14 | 426 |
-| block | 105,886 | 9,059 | 103,937 |
+| `u_sequencer` | 285 | 65 | 314 |
+| top level | 434 | 18 | 426 |
+| block | 105,118 | 9,063 | 103,937 |
 
-The standard cells take 13,052.4 um2 as synthesized and 13,712.8 um2 once
-the 9,059 flops are scan flops. The outline stays the frozen one, a die of
+The standard cells take 12,978.6 um2 as synthesized and 13,639.3 um2 once
+the 9,063 flops are scan flops. The outline stays the frozen one, a die of
 318.60 x 159.84 um with a core of 317.52 x 158.76 um, a notch of 127.01 x
-79.38 um (specification, Floorplan), which gives 52.3% over the L with the
+79.38 um (specification, Floorplan), which gives 52.1% over the L with the
 six macros (7,373.5 um2). Left to this netlist, the floorplan would have
 derived H = 159.30 um, one row pair more.
 
@@ -105,43 +106,42 @@ Closed: the specification, interface and design review; the bit-exact
 reference model and its cases; the RTL, frozen at 95dd27e and changed since
 only for the failing tests of revisions 1.1 and 1.2; the self-checking
 testbench with its eight runs, coverage and mutants in sign-off and in CI;
-the four-state reset check; the functional and shift constraints; the whole
-flow from synthesis to GDS at full size from an empty build folder, with
-the timing ECO, the clock stage, the hold stage (which now repairs setup
-first) and the leakage ECO as scripted stages on the routed database;
-sign-off of both databases of release 1.0 (runs `r6`, `r7`) and of
-revision 1.1 (run `r9`); every own check of
-`make signoff`; the hand-off views, built from the leakage ECO database,
-committed and compared by sign-off;
-the Vt and leakage report; the integration notes; CI within 20 minutes.
-
-The repairs of revision 1.1 and their tests are listed in `runs/r8.rst`
-(Repairs of revision 1.1), the runs that laid it out in `runs/r8.rst` and
-`runs/r9.rst`.
+the four-state reset check, on the RTL and on generic gates, through a
+whole report from all-unknown; the functional and shift constraints; the
+whole flow from synthesis to GDS at full size, run by one `make signoff`
+from a clean checkout, with the timing ECO, the clock stage, the hold stage
+and the leakage ECO as scripted stages on the routed database; sign-off of
+both databases of release 1.0 (runs `r6`, `r7`), revision 1.1 (run `r9`)
+and revision 1.2 (run `r10`); every own check of `make signoff`; the
+hand-off views, built from the leakage ECO database, committed and compared
+by sign-off; the Vt and leakage report; the integration notes; CI within 20
+minutes. The layout needs no ECO script or metal patch outside the flow's
+own stages. The repairs of revision 1.1 and their tests are listed in
+`runs/r8.rst`, those of revision 1.2 in `runs/r10.rst`.
 
 Open:
 
-* Size: 105,886 cells synthesized, within the plan of 104,000 that the
+* Size: 105,118 cells synthesized, within the plan of 104,000 that the
   sign-off size check allows 1.5 times, and about twice the requirements'
   estimate of 50,000.
-* Revision 1.2's layout and sign-off (run `r10`, from a clean checkout
-  with `make signoff`) are in progress.
 * Known weaknesses: at high SNR the subband noise in the scorer falls to a
   few units and rounds coarsely (specification, Scorer); four surviving
   mutants cannot be seen at the ports (reasons in `doc/verification.rst`,
   not proved); the scorer mutants that the noise cases catch rest on one
-  report word each; detailed routing needs 35 to 39 GB of memory and about
-  an hour on eight threads, and the ECO stage routes the whole block
-  again, so the flow takes over three and a half hours; the SRAM timing
-  views are typical only, so paths through the SRAMs are estimates at SS
-  and FF; hold is met by 2.5 ps at SS on a hop of the scorer's valid
-  pipeline and by 3.0 ps at FF on a scan hop of a lane's input feed
-  (3.2 ps after the leakage ECO), setup at SS by 3.8 ps (4.8 ps after the
-  leakage ECO), slew at SS by 2.3 ps on one clock gate's enable, and `clk`
-  skew by 10.1 ps at SS, on one set of RC rules for the slow and the fast
-  corner, so a change of extraction can move them; the clock stage does
-  not guard setup, and the hold stage now repairs what it leaves; the
-  clock check reads the rising edge alone, which every register uses.
+  report word each; the testbench's `presetn` sweep always found a report
+  taken at the first `clk` edge after the rise counted, so the case in
+  which it is not is never reached; detailed routing needs 35 to 39 GB of
+  memory and about an hour on eight threads, and the ECO stage routes the
+  whole block again, so the flow takes over three and a half hours; the
+  SRAM timing views are typical only, so paths through the SRAMs are
+  estimates at SS and FF; hold is met by 1.4 ps at FF on the input path of
+  `ce_tdata[92]` (2.4 ps after the leakage ECO), setup at SS by 4.3 ps
+  (4.4 ps after the leakage ECO), and `clk` skew by 10.0 ps at SS,
+  on one set of RC rules for the slow and the fast corner, so a change of
+  extraction can move them; the clock stage does not guard setup, and the
+  hold stage repairs what it leaves; the clock check reads the rising edge
+  alone, which every register uses.
+
 The synthesis front end (yosys-slang) drops clocked writes through a
 part-select with a variable base; the RTL avoids that form.
 
@@ -165,25 +165,14 @@ LVS and the scan shift, Vt and clock checks.
 CI places without the placer's timing-driven net weights
 (`flow/scripts/place_untimed.tcl`, given as `PLACE_PRE` by `tests/ci.sh`);
 the stage's checks of constraints, endpoints and supplies are the same, and
-the main flow's placement is unchanged. Measured on this machine at four
-threads on the frozen netlist, CI's global placement stage took 118 s
-against 1,197 s for the timing-driven one at eight threads, and scan
-stitching, detailed placement and the floorplan check passed on its result
-(worst setup slack there -657 ps, which CI does not judge). CI took 1,864 s
-at the landing before this change. With it, `tests/ci.sh` took 914 s on this
-machine at commit ca7b393 (run `ci_time`: flow through detailed placement
-728 s on four cores beside a main-flow placement on eight, the function
-checks 635 s beside it, the early sign-off 186 s and the floorplan check
-26 s after it). The landings' own CI runs, which run the same checks,
-passed in 764 s at commit 16985d8 and in 639 s at commit cb2c873 (release
-1.0), within the aim of 20 minutes. `.ci/run` in a fresh clone of commit
-cd7f4a6 (the records of run `r7`), with an empty `HOME`, passed 6 of 6
-checks in 592 s on the machine of run `r7`. At commit 0dab0c6 (revision
-1.1's RTL, testbench and cases) `tests/ci.sh` passed 6 of 6 on cores 8 to
-14 beside the detailed routing of run `r8` on cores 0 to 7: the flow
-through detailed placement 629 s on four cores, the function checks 582 s
-beside it, the early sign-off 159 s and the floorplan check 21 s. At commit b73c8a0 (the records of run `r9`) `tests/ci.sh` passed 6 of 6
-in 607 s with the machine otherwise idle.
+the main flow's placement is unchanged. In run `ci_time` CI's global
+placement took 118 s this way, against 1,197 s for the timing-driven one,
+and scan stitching, detailed placement and the floorplan check passed on
+its result (its worst setup slack, -657 ps, is not judged). At commit 14e47e2
+`tests/ci.sh` passed 6 of 6 in 760 s with `FLOW_CPUS=8-11` and
+`CHECK_CPUS=12-14`, beside the detailed routing of run `r10` on cores 0
+to 7: the flow through detailed placement 612 s, the function checks 560 s
+beside it, the early sign-off 147 s and the floorplan check 19 s.
 
 ## Layout of the repository
 
