@@ -26,7 +26,7 @@ revision, 1.1 (run `r9`):
 |---|---|---|---|---|---|
 | function | bit-exact with the model | every report of the 22 generated cases bit-exact, 8 bench runs | the same | sign-off `bench` | met |
 | gate-level simulation | bench passes on both netlists from random starts | passes | passes | sign-off `gatesim` | met |
-| four-state start | every output known after both resets from all-unknown | a whole report with no unknown output, on the RTL and on generic gates; `REPORT_COUNT` 1 | the first report's end never resolved | own checks `fourstate`, `fourstate_gates` | met |
+| four-state start | every output known after both resets from all-unknown | a whole report with no unknown output, on the RTL and on generic gates; `REPORT_COUNT` 1 | fails on the RTL of revision 1.1: `REPORT_COUNT` 0x24a2 and `IRQ_STATUS` unknown after the first report, `ce_tready` unknown on generic gates | own checks `fourstate`, `fourstate_gates` | met |
 | sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | 46,695 | sign-off goal | met |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.5%; 28 of 30, 18 of 20 | the same | sign-off `coverage`, `mutants` | met |
 | size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 105,118 cells synthesized | 105,886 | sign-off `size` | met against the plan, twice the estimate |
@@ -207,5 +207,5 @@ configures in `signoff/nyala_pmi.toml` and does not copy or wrap. Only a
 | `make views_commit` | copies the LEF abstract and both Liberty models of the leakage ECO database into `views/`, which sign-off of that database compares with the rebuilt ones |
 | `make leakage_eco`, `make leakage_gds`, `make leakage_report`, `make check_vt_eco`, `make views` | the leakage ECO on the final database, its GDS, the Vt and leakage table of both databases, the RVT floor on the ECO database, and the hand-off views from it |
 | `make routed_image`, `make power_sources` | the routed picture from the GDS, the IR feed points from the grid |
-| `make signoff` | the whole flow and the leakage ECO from a clean checkout, the hand-off views from the leakage ECO database, the full sign-off run with `--record` on `signoff/nyala_pmi.toml` and `signoff/nyala_pmi_eco.toml`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset, scan shift on the final and the leakage ECO netlist, floorplan, frozen outline and utilization over the L, Vt shares, clock skew and insertion at SS, TT and FF in both modes), each also on a bad input |
+| `make signoff` | the whole flow and the leakage ECO from a clean checkout, the hand-off views from the leakage ECO database, the full sign-off run with `--record` on `signoff/nyala_pmi.toml` and `signoff/nyala_pmi_eco.toml`, then the project's own checks (`tests/signoff_checks.sh`: four-state reset on the RTL and on generic gates, scan shift on the final and the leakage ECO netlist, floorplan, frozen outline and utilization over the L, Vt shares, clock skew and insertion at SS, TT and FF in both modes), each also on a bad input |
 | `make release` | `signoff run --release` on both configurations, after `make signoff` and a committed record |
