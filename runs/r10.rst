@@ -220,11 +220,25 @@ view of the new constraints (``views ss shift, extracted: setup WNS 0.696
 TNS 0.000 hold WNS 0.028 TNS 0.000 ns``) were made in the clone after
 ``make signoff`` had ended.
 
+Release runs
+------------
+
+With the record committed (commit dd4c446), ``signoff run --release`` ran
+on both configurations side by side in the clone, each in the folder that
+``make release`` names: ``release_r10`` (the final database, cores 0 to 6,
+04:14 to 05:06) and ``release_r10_eco`` (the leakage ECO database, cores 7
+to 14, 04:15 to 04:59)::
+
+    SIGNOFF PASS nyala_pmi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nyala_pmi_eco: 31 passed; not applicable: antenna, levels, faults
+
+``record`` passed 16 of 16 items on each, the figures equal to the
+committed ones.
+
 Not run
 -------
 
 ``make signoff`` ran as one command from an empty build folder, but it
 ended with status 2 on the first sign-off runs; the passing runs are the
-second pair, by hand, at the later commit. ``signoff run --release`` was
-not run on these databases. The own checks ran once, beside the second
-sign-off runs, on the same databases.
+second pair, by hand, at the later commit. The own checks ran once,
+beside the second sign-off runs, on the same databases.

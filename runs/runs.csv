@@ -70,3 +70,5 @@ signoff_r10a,83690d1,"first whole sign-off run of 10_final of run r10, from make
 signoff_r10a_eco,83690d1,"first whole sign-off run of 11_leakage_eco of run r10, from make signoff (SIGNOFF FAIL: crossings and slack as signoff_r10a; 28 passed incl. rebuilt)",-2.3043 shift,0.000,+0.0024 FF,0,0 router; 0 judged DRC,14658.0
 signoff_r10,c5c3cc6,whole sign-off run of 10_final of run r10 (SIGNOFF PASS; 28 passed),+0.0043,0.000,+0.0014 FF,0,0 router; 0 judged DRC,14658.0
 signoff_r10_eco,c5c3cc6,whole sign-off run of 11_leakage_eco of run r10 (SIGNOFF PASS; 30 passed incl. rebuilt),+0.0044,0.000,+0.0024 FF,0,0 router; 0 judged DRC,14658.0
+release_r10,dd4c446,signoff run --release of 10_final of run r10 (SIGNOFF PASS; 29 passed; record compared),+0.0043,0.000,+0.0014 FF,0,0 router; 0 judged DRC,14658.0
+release_r10_eco,dd4c446,signoff run --release of 11_leakage_eco of run r10 (SIGNOFF PASS; 31 passed; record compared),+0.0044,0.000,+0.0024 FF,0,0 router; 0 judged DRC,14658.0

@@ -52,7 +52,9 @@ revision, 1.1 (run `r9`):
   (run `signoff_r10`, 28 checks passed) and on the leakage ECO database
   that is handed off (run `signoff_r10_eco`, 30 checks passed, `rebuilt`
   among them), both with `--record` at commit c5c3cc6, and 15 of 15 own
-  checks. The layout was made by `make signoff` alone in a clean checkout
+  checks. `signoff run --release` then gave `SIGNOFF PASS` on both at
+  commit dd4c446, the committed record compared (runs `release_r10`, 29
+  checks, and `release_r10_eco`, 31 checks). The layout was made by `make signoff` alone in a clean checkout
   (`runs/r10.rst`); its first sign-off runs failed on two unlisted
   crossings and on a shift-mode bound, which commit c5c3cc6 mended in the
   sign-off configuration and the shift constraints, with no change to the
