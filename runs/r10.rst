@@ -226,7 +226,7 @@ Release runs
 With the record committed (commit dd4c446), ``signoff run --release`` ran
 on both configurations side by side in the clone, each in the folder that
 ``make release`` names: ``release_r10`` (the final database, cores 0 to 6,
-04:14 to 05:06) and ``release_r10_eco`` (the leakage ECO database, cores 7
+04:14 to 05:03) and ``release_r10_eco`` (the leakage ECO database, cores 7
 to 14, 04:15 to 04:59)::
 
     SIGNOFF PASS nyala_pmi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
