@@ -175,6 +175,9 @@ its result (its worst setup slack, -657 ps, is not judged). At commit 14e47e2
 `CHECK_CPUS=12-14`, beside the detailed routing of run `r10` on cores 0
 to 7: the flow through detailed placement 612 s, the function checks 560 s
 beside it, the early sign-off 147 s and the floorplan check 19 s.
+`.ci/run` in a fresh clone of commit 4425c41 (the records of run `r10`),
+with an empty `HOME` and the machine otherwise idle, passed 6 of 6 in
+816 s.
 
 ## Layout of the repository
 
