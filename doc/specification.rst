@@ -503,10 +503,12 @@ next report boundary; a report under way finishes.
 At the end of each report the core raises the done request, with the
 report's error flag held beside it. A report that ends while the previous
 done handshake is still in progress waits for it before raising its own
-request and taking the next snapshot; the report sequence number advances
-when the request is raised. Once raised, the request and its flag stay until
-the acknowledge has crossed, whatever ``rst_n`` does. ``rst_n`` stops only a
-request that has not yet been raised, and resets the sequence number.
+request and taking the next snapshot. The report sequence number advances
+at the end of every report, in the cycle in which its request is raised
+or, while ``presetn`` holds the request low (below), would be raised. Once
+raised, the request and its flag stay until the acknowledge has crossed,
+whatever ``rst_n`` does. ``rst_n`` stops only a request that has not yet
+been raised, and resets the sequence number.
 
 The APB side acknowledges every request, and counts it when the synchronized
 request rises while the APB domain is out of reset. It sees the request two

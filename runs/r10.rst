@@ -235,6 +235,41 @@ to 14, 04:15 to 04:59)::
 ``record`` passed 16 of 16 items on each, the figures equal to the
 committed ones.
 
+Against revision 1.1
+--------------------
+
+The figures of revision 1.2 (run ``r10`` and its sign-off runs) beside
+those of revision 1.1 (run ``r9``, ``runs/r9.rst``, and run ``r8`` for its
+synthesis and floorplan, ``runs/r8.rst``), where they differ:
+
+===============================  ===================================  ===================================
+figure                           revision 1.2, run ``r10``            revision 1.1, run ``r9``
+===============================  ===================================  ===================================
+four-state start (RTL, generic   a whole report, no unknown output,   ``REPORT_COUNT`` 0x24a2 and
+gates)                           ``REPORT_COUNT`` 1                   ``IRQ_STATUS`` unknown after the
+                                                                      first report; ``ce_tready``
+                                                                      unknown on generic gates
+cells synthesized                105,118                              105,886
+utilization at the floorplan     52.1%                                52.3%
+setup at SS (final, ECO)         +4.3 ps, +4.4 ps                     +3.8 ps, +4.8 ps
+worst hold (final, ECO)          +1.4 ps, +2.4 ps, both at FF         +2.5 ps at SS, +3.2 ps at FF
+worst slew at SS, TT, FF         0.280, 0.254, 0.265 ns               0.318, 0.237, 0.243 ns
+port skew at SS, clock slew TT   15.6 ps, 51.8 ps                     19.6 ps, 54.7 ps
+``clk`` at SS                    316.4 to 406.4 ps, skew 90.0 ps      302.8 to 392.7 ps, skew 89.9 ps
+SLVT share                       3.2%                                 4.7%
+leakage at TT (before, after     161.3 to 122.5 uW                    177.7 to 138.5 uW
+the leakage ECO)
+IR drop VDD, VSS                 1.03%, 1.92%                         0.85%, 1.93%
+power at TT (final, ECO)         53.2 mW, 53.0 mW                     53.6 mW, 53.3 mW
+crossings                        6 of 6 items, with the two reset     every crossing listed
+                                 crossings into ``clk``
+===============================  ===================================  ===================================
+
+The bench, gate-level simulation, workload (46,695 cycles a report),
+coverage, mutants, outline, RVT share after the leakage ECO (35.0%), scan,
+routing, LVS, DRC, RTL against netlist and hand-off view items gave the
+same results in both.
+
 Not run
 -------
 

@@ -19,34 +19,34 @@ with the grid's M7 straps among them (`make routed_image`).
 
 ## Targets and results
 
-Revision 1.2 (RTL of commit ed2233c), run `r10`, against the last signed-off
-revision, 1.1 (run `r9`):
+Revision 1.2 (RTL of commit ed2233c), its layout from run `r10` and its
+sign-off runs `signoff_r10` and `signoff_r10_eco` at commit c5c3cc6:
 
-| target | specification | revision 1.2, run `r10` | revision 1.1, run `r9` | from | state |
-|---|---|---|---|---|---|
-| function | bit-exact with the model | every report of the 22 generated cases bit-exact, 8 bench runs | the same | sign-off `bench` | met |
-| gate-level simulation | bench passes on both netlists from random starts | passes | passes | sign-off `gatesim` | met |
-| four-state start | every output known after both resets from all-unknown | a whole report with no unknown output, on the RTL and on generic gates; `REPORT_COUNT` 1 | fails on the RTL of revision 1.1: `REPORT_COUNT` 0x24a2 and `IRQ_STATUS` unknown after the first report, `ce_tready` unknown on generic gates | own checks `fourstate`, `fourstate_gates` | met |
-| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | 46,695 | sign-off goal | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.5%; 28 of 30, 18 of 20 | the same | sign-off `coverage`, `mutants` | met |
-| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 105,118 cells synthesized | 105,886 | sign-off `size` | met against the plan, twice the estimate |
-| outline | die 50,924 to 50,926 um2, frozen | 318.60 x 159.84 um (50,925 um2 bounding box) | the same | sign-off goals, floorplan check | met |
-| core clock, setup | 1.0 GHz at SS | +4.3 ps on the final database, +4.4 ps after the leakage ECO | +3.8 and +4.8 ps | sign-off `slack` | met |
-| hold at SS, TT and FF | met | +7.2 ps at SS, +5.2 at TT, +1.4 at FF on the final database; +13.1, +8.4 and +2.4 ps after the leakage ECO | worst +2.5 and +3.2 ps | sign-off `slack` | met |
-| electrical | no slew, capacitance or fanout miss | none; worst slew 0.280 ns at SS, 0.254 ns at TT, 0.265 ns at FF | none; 0.318, 0.237, 0.243 ns | sign-off `electrical` | met |
-| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | 15.6 ps at SS; 51.8 ps at TT | 19.6 ps; 54.7 ps | sign-off `clocks` | met |
-| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 316.4 to 406.4 ps, skew 90.0 ps (functional mode); shift mode 316.4 to 402.8 ps, 86.4 ps; at TT and FF at most 308.5 ps and 71.8 ps; `pclk` at most 205.9 ps and 46.4 ps | `clk` at SS 302.8 to 392.7 ps, skew 89.9 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
-| starting utilization | 52% over the L | 52.1% at the floorplan, at the frozen outline; 54.9% placed; floorplan check passes | 52.3% | `tests/floorplan` | met |
-| SLVT share | at most 28% of cells | 3.2% | 4.7% | `tests/vt/check_vt.tcl` | met |
-| RVT share after the leakage ECO | at least 35% | 35.0% (39,532 cells swapped in place), standard-cell leakage at TT 161.3 to 122.5 uW | 35.0%, 177.7 to 138.5 uW | `make leakage_report`, `make check_vt_eco` | met |
-| static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.92% (1.03% and 1.91% after the leakage ECO) | VDD 0.85%, VSS 1.93% | sign-off `ir` | met |
-| power | none | 53.2 mW at TT on the workload (53.0 mW after the leakage ECO; SRAM power from the locked macro figures, an estimate) | 53.6 and 53.3 mW | sign-off `power` | recorded |
-| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final and of the leakage ECO netlist | the same | own checks | met |
-| crossings | every crossing listed and built as its scheme | every crossing, the two new reset crossings into `clk` among them | every crossing | sign-off `crossings` | met |
-| routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | the same | sign-off `routing`, `lvs` | met |
-| DRC | clean | no judged marker | the same | sign-off `drc` | met |
-| RTL against netlist | registers paired and equal | 7 of 7 items pass | 7 of 7 | sign-off `rtl` | met |
-| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models of the leakage ECO database equal (commit 83690d1) | equal | sign-off `rebuilt` | met |
+| target | specification | measured, revision 1.2 | from | state |
+|---|---|---|---|---|
+| function | bit-exact with the model | every report of the 22 generated cases bit-exact, 8 bench runs | sign-off `bench` | met |
+| gate-level simulation | bench passes on both netlists from random starts | passes | sign-off `gatesim` | met |
+| four-state start | every output known after both resets from all-unknown | a whole report with no unknown output, on the RTL and on generic gates; `REPORT_COUNT` 1 | own checks `fourstate`, `fourstate_gates` | met |
+| sustained workload, S = 5, L = 4 | at most 48,000 cycles a report | 46,695 | sign-off goal | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.5%; 28 of 30, 18 of 20 | sign-off `coverage`, `mutants` | met |
+| size | planned 104,000 cells (requirements estimate about 50,000; sign-off allows 1.5 times the plan) | 105,118 cells synthesized | sign-off `size` | met against the plan, twice the estimate |
+| outline | die 50,924 to 50,926 um2, frozen | 318.60 x 159.84 um (50,925 um2 bounding box) | sign-off goals, floorplan check | met |
+| core clock, setup | 1.0 GHz at SS | +4.3 ps on the final database, +4.4 ps after the leakage ECO | sign-off `slack` | met |
+| hold at SS, TT and FF | met | +7.2 ps at SS, +5.2 at TT, +1.4 at FF on the final database; +13.1, +8.4 and +2.4 ps after the leakage ECO | sign-off `slack` | met |
+| electrical | no slew, capacitance or fanout miss | none; worst slew 0.280 ns at SS, 0.254 ns at TT, 0.265 ns at FF | sign-off `electrical` | met |
+| port skew, clock slew | at most 50 ps at port registers, 60 ps at TT | 15.6 ps at SS; 51.8 ps at TT | sign-off `clocks` | met |
+| clock tree | skew at most 100 ps, insertion at most 450 ps at SS (held at TT and FF too), both modes | `clk` at SS 316.4 to 406.4 ps, skew 90.0 ps (functional mode); shift mode 316.4 to 402.8 ps, 86.4 ps; at TT and FF at most 308.5 ps and 71.8 ps; `pclk` at most 205.9 ps and 46.4 ps | `tests/clock/check_all.sh` on the sign-off run's parasitics | met |
+| starting utilization | 52% over the L | 52.1% at the floorplan, at the frozen outline; 54.9% placed; floorplan check passes | `tests/floorplan` | met |
+| SLVT share | at most 28% of cells | 3.2% | `tests/vt/check_vt.tcl` | met |
+| RVT share after the leakage ECO | at least 35% | 35.0% (39,532 cells swapped in place), standard-cell leakage at TT 161.3 to 122.5 uW | `make leakage_report`, `make check_vt_eco` | met |
+| static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.92% (1.03% and 1.91% after the leakage ECO) | sign-off `ir` | met |
+| power | none | 53.2 mW at TT on the workload (53.0 mW after the leakage ECO; SRAM power from the locked macro figures, an estimate) | sign-off `power` | recorded |
+| scan | 32 chains of at most 500 flops | 32 chains; the shift simulation passes through every chain of the final and of the leakage ECO netlist | own checks | met |
+| crossings | every crossing listed and built as its scheme | 6 of 6 items pass, the two reset crossings into `clk` among them | sign-off `crossings` | met |
+| routing, LVS | clean | no router violation, no open or short, LVS passes (metal and vias traced to the pins; the kit has no LVS deck) | sign-off `routing`, `lvs` | met |
+| DRC | clean | no judged marker | sign-off `drc` | met |
+| RTL against netlist | registers paired and equal | 7 of 7 items pass | sign-off `rtl` | met |
+| hand-off views | rebuilt views equal the committed ones | LEF and both Liberty models of the leakage ECO database equal (commit 83690d1) | sign-off `rebuilt` | met |
 
 * **Revision 1.2 is signed off**: `SIGNOFF PASS` on the final database
   (run `signoff_r10`, 28 checks passed) and on the leakage ECO database
@@ -54,15 +54,13 @@ revision, 1.1 (run `r9`):
   among them), both with `--record` at commit c5c3cc6, and 15 of 15 own
   checks. `signoff run --release` then gave `SIGNOFF PASS` on both at
   commit dd4c446, the committed record compared (runs `release_r10`, 29
-  checks, and `release_r10_eco`, 31 checks). The layout was made by `make signoff` alone in a clean checkout
-  (`runs/r10.rst`); its first sign-off runs failed on two unlisted
-  crossings and on a shift-mode bound, which commit c5c3cc6 mended in the
-  sign-off configuration and the shift constraints, with no change to the
-  layout.
+  checks, and `release_r10_eco`, 31 checks). The layout is that of one
+  `make signoff` in a clean checkout of commit ed2233c (`runs/r10.rst`).
 * The figures line of each run is in `runs/signoff.csv`, the record of run
-  `r10` and its sign-off runs in `runs/r10.rst`, and the worst paths at SS
-  and FF in `runs/signoff_r10_worst_paths.txt`. Revision 1.1's are in
-  `runs/r9.rst` and `runs/r8.rst`, release 1.0's (commit 2f9d157) in
+  `r10` and its sign-off runs in `runs/r10.rst` with its figures beside
+  those of revision 1.1, and the worst paths at SS and FF in
+  `runs/signoff_r10_worst_paths.txt`. Revision 1.1's records are
+  `runs/r9.rst` and `runs/r8.rst`, release 1.0's (commit 2f9d157)
   `runs/r7.rst`.
 
 ## RTL freeze
@@ -123,6 +121,9 @@ own stages. The repairs of revision 1.1 and their tests are listed in
 
 Open:
 
+* No one `make signoff` has given `SIGNOFF PASS` at the present sign-off
+  configuration: the passing sign-off runs ran by hand with its arguments
+  at commit c5c3cc6, on the layout it built (`runs/r10.rst`).
 * Size: 105,118 cells synthesized, within the plan of 104,000 that the
   sign-off size check allows 1.5 times, and about twice the requirements'
   estimate of 50,000.
